@@ -3,6 +3,10 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # GENERIC SYNTHESIS
+# Case tables that the reader turned into ROMs go back to logic before the
+# memory passes, because a ROM takes in the register behind it and the
+# register then loses the name that equivalence checks look for.
+yosys memory_map -rom-only
 set lookahead_map "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$lookahead_map
 synth -top $::env(DESIGN_NAME) -run fine: {*}$lookahead_map
@@ -29,6 +33,10 @@ foreach gate [tee -q -s result.string select -list t:sg13g2_slgcp_1] {
 yosys cd
 
 # FLOPS AND CELLS
+# Flip-flops are named after the register bits they hold, so that the
+# netlist's registers find their RTL partners in equivalence checks.
+splitnets
+yosys rename -wire t:*DFF*
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
