@@ -5,7 +5,8 @@ Damghan-HSTX design review
 The plan was reviewed against the requirements before design work. Every
 finding came with a failing case, and the fix went into the specification.
 Rows O cover ordinary operation, L limits, errors and mode changes, and B
-budgets. Rows S come from a second review of the changed plan. The state
+budgets. Rows S come from a second review of the changed plan, and rows F
+from a review of the registered FIFO head. The state
 column gives what has been run against each cover, up to the partition's
 sign-off run on lane_pair-r10 and the top's run top-r6. Runs are named by their records in ``runs/``, and
 bench runs by their test.
@@ -216,6 +217,36 @@ bench runs by their test.
      - The divider has its own power-on reset, por_rst_n.
      - test=resets
      - passes (bench run test=resets)
+
+   * - F1
+     - The head register's input select (load from the entries, from the
+       write, or hold) is as deep as the merge logic it takes off the path,
+       so the read pointer to head path gains only 0.05 to 0.13 ns before
+       placement.
+     - serious
+     - None in the RTL yet. The routed partition's sign-off decides, and the
+       ECO stage repairs on the extracted parasitics.
+     - sign-off slack of the partition
+     - STATE_F1
+   * - F2
+     - With the entries written only when the word does not go to the head,
+       pop (from the message input register and trailer_owed) reached the
+       write enables of all 1,088 entry flops, 0.27 ns longer than the old
+       failing path before placement.
+     - serious
+     - Every write goes to the entry at the write pointer, which is free
+       even when the word also goes to the head. Only the pointer follows
+       the bypass.
+     - model's lane FIFO check, every bench run, sign-off slack of the
+       partition
+     - STATE_F2
+   * - F3
+     - The depth table of the specification has no head register, 35 flops
+       a lane.
+     - minor
+     - The table is marked as taken before the head register.
+     - none, a text change
+     - done
 
 Rule changed after the review
 =============================

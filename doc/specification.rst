@@ -138,7 +138,7 @@ Unit             Function
 ===============  =============================================================
 hstx_resend_buf  two 256x32 two-port macros as one 512-word buffer
 hstx_lane_fifo   flop FIFO of LANE_FIFO_DEPTH entries of 34 bits (data, first
-                 and last markers)
+                 and last markers) behind a head register
 hstx_lane_merge  chooses a message word, a pending trailer, the FIFO head or
                  idle
 hstx_lane_crc    CRC-24 over header, payload and length words, placed in the
@@ -315,6 +315,14 @@ period, so DOUT is registered at each macro's pins before the bank select.
 Live words are delayed by the same two stages. A replay followed at once by
 live words then writes the FIFO at one stage, once a cycle.
 
+The FIFO's head is a register of its own. Whenever the head is empty or
+popped, it is loaded from the oldest entry, or, with no entry stored, straight
+from the word being written. A word is therefore at the head one cycle after
+its write, as in a FIFO read through its select, while the 32-to-1 select of
+the entries ends at the head register instead of running on through the merge
+(sign-off of run lane_pair-r10 read that path at -0.548 ns). The head adds one
+place to the FIFO, which the credits never use.
+
 The merge sends, in this order of priority, a message word, a trailer that is
 due after a word with the last marker, the FIFO head, or idle. Message words
 bypass the FIFO. A message can therefore fall between a length word and its
@@ -357,7 +365,8 @@ Depth  Yosys, typical    Flow, slow, with      Flops
 32     12,678            7,260                 3,088
 =====  ================  ====================  =====
 
-The Yosys counts are mapped to the typical library only. Every depth stays
+The Yosys counts are mapped to the typical library only, and they were taken
+before the FIFO head register (35 flops a lane) was added. Every depth stays
 well below 16,000 cells, and 32 comes nearest, so LANE_FIFO_DEPTH is 32. The
 credit round trip is about 10 cycles, so 32 is far above the bound of 14.
 

@@ -10,6 +10,7 @@ MAX_PKT_WORDS = 126
 BUF_WORDS = 512
 PKT_STORED_MAX = MAX_PKT_WORDS + 2
 SEQ_MASK = 0xFFFF
+LANE_FIFO_DEPTH = 32
 
 K28_5 = 0xBC
 K27_7 = 0xFB
@@ -309,6 +310,71 @@ def apply_host_events(transmitter, pending):
             transmitter.run_replays()
 
 
+# LANE FIFO
+class LaneFifo:
+    """Cycle model of the lane FIFO: entries behind a head register."""
+
+    def __init__(self, depth=LANE_FIFO_DEPTH):
+        self.depth = depth
+        self.entries = []
+        self.head = None
+
+    def clock(self, write, pop):
+        """One lane clock edge. write is a word or None, pop is the merge's pop."""
+        if pop and self.head is None:
+            raise ValueError("pop of an empty FIFO")
+        if self.head is None or pop:
+            if self.entries:
+                self.head = self.entries.pop(0)
+                if write is not None:
+                    self.entries.append(write)
+            else:
+                self.head = write
+        elif write is not None:
+            self.entries.append(write)
+        if len(self.entries) > self.depth:
+            raise ValueError("FIFO overflow")
+
+
+class PlainFifo:
+    """The FIFO read through its select, as it was before the head register."""
+
+    def __init__(self):
+        self.entries = []
+
+    @property
+    def head(self):
+        return self.entries[0] if self.entries else None
+
+    def clock(self, write, pop):
+        if pop:
+            self.entries.pop(0)
+        if write is not None:
+            self.entries.append(write)
+
+
+def fifo_agrees(cycles, seed):
+    """Random writes under the scheduler's credits and random pops: both FIFOs show one head."""
+    generator = Xorshift(seed)
+    fifo = LaneFifo()
+    plain = PlainFifo()
+    credits = LANE_FIFO_DEPTH
+    pending_credit = 0
+    for cycle in range(cycles):
+        credits += pending_credit
+        write = None
+        if credits and generator.next32() % 4:
+            write = generator.next32()
+            credits -= 1
+        pop = fifo.head is not None and generator.next32() % 3 != 0
+        if fifo.head != plain.head:
+            return "cycle %d: head %r, plain FIFO %r" % (cycle, fifo.head, plain.head)
+        fifo.clock(write, pop)
+        plain.clock(write, pop)
+        pending_credit = int(pop)
+    return None
+
+
 # DIRECTED CASES
 class Xorshift:
     def __init__(self, seed):
@@ -525,6 +591,10 @@ def self_test():
     expect("replay equals original", words[-129:], words[103:232])
     expect("drops", (transmitter.counters["ack_drops"], transmitter.counters["resend_drops"]), (1, 1))
     expect("stored words", len(transmitter.sent[1].stored_words(0)), PKT_STORED_MAX)
+
+    # Lane FIFO with a head register
+    for seed in (1, 2, 3):
+        expect("lane FIFO against a plain FIFO, seed %d" % seed, fifo_agrees(20000, seed), None)
 
     for failure in failures:
         print("FAIL " + failure)

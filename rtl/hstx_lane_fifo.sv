@@ -41,8 +41,10 @@ module hstx_lane_fifo
   assign store = write && !bypass;
 
   // STORAGE
+  // The entry at the write pointer is free even when the word goes to the head
+  // instead, so the write enables leave out the bypass and stay off the pop path.
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (write) begin
       entries[write_pointer] <= {write_last, write_first, write_data};
     end
   end
