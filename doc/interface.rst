@@ -557,7 +557,8 @@ one cycle. They are handled in arrival order.
      - S is queued once, either way.
    * - resend request in window while the replay queue is full
      - The tracker holds it until a queue entry frees. Later host messages
-       wait in the host queue, and host_msg_ready falls when that queue
+       wait in the host queue, and host_msg_ready falls once that queue,
+       counted with the messages still on their way to it from the pins,
        holds four. No message is lost.
    * - timer expiry while the replay queue is full, or while the oldest
        packet is already queued

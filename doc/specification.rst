@@ -201,6 +201,26 @@ own ``hstx_reset_sync`` (two registers) in its domain. The top sends the
 released lane reset to the partitions, and each partition retimes it once, so
 a partition leaves reset one cycle after the top's lane logic.
 
+The top's own lane logic is reset in five regions: the centre units (video
+control, framer, scheduler, message and host units, tracker) and the slice
+registers above each of the four partitions. Each region has a functional
+reset register of its own, placed among its loads. The register is cleared
+asynchronously by the released lane reset and takes the inverse of the MBIST
+controller's func_stop at every edge, so the MBIST hold reaches the regions as
+a register-to-register data path and no asynchronous release crosses the
+3.6 mm strip. func_stop is a lane_clk signal and is already low when a lane
+reset ends, so one register is enough and the release takes no extra cycle.
+
+=====  ==========================================================
+Edge   After a lane reset alone
+=====  ==========================================================
+1      first rising edge of lane_clk with lane_rst_n high
+2      lane reset synchroniser releases (partition inputs follow
+       at edge 3)
+3      functional reset registers release the top's lane logic
+4      vid_tready, io_msg_ready and host_msg_ready rise
+=====  ==========================================================
+
 ==============  ========  ====================================================
 Reset           Domain    Effect of this reset alone
 ==============  ========  ====================================================
@@ -228,10 +248,12 @@ rate whatever lane_rst_n and s_axil_aresetn do. At power-up por_rst_n must be
 released before s_axil_aresetn, because the AXI reset synchroniser needs
 axil_clk to release. Assertion of s_axil_aresetn needs no clock.
 
-While scan_mode is high the output of every synchroniser and of the
-partition's reset retiming register is replaced by the reset pin's value, and
-the first stage of each synchroniser is kept out of the scan chains. Shifting
-therefore never resets a domain.
+While scan_mode is high the output of every synchroniser, of the top's
+functional reset registers and of the partition's reset retiming register is
+replaced by the reset pin's value, and the first stage of each synchroniser is
+kept out of the scan chains. The functional reset registers are not
+synchroniser stages and are scan flops. Shifting therefore never resets a
+domain.
 
 Lane reset and host messages
 ----------------------------
@@ -247,6 +269,10 @@ lane cycles, 3.7 us, after the lane domain leaves reset:
 * no packet starts, and the first packet after the window has sequence
   number 0
 * pulse/GPIO messages are sent as usual
+
+A host message is dropped when the window is open in the cycle after its
+transfer. The window closes at edge 514 of the table above, so after a lane
+reset alone the last message dropped is one transferred at edge 513.
 
 The rule is safe as long as the PHY delivers every host message within 512
 lane cycles. While the lane domain is in reset host_msg_ready is low, so
@@ -397,6 +423,45 @@ Otherwise the scheduler reads the descriptor and issues the stored words from
 the packet's offset. The window rules and the outcomes seen at the ports are
 given in the interface description.
 
+Host message input
+------------------
+
+Host messages enter at the south edge in the middle channel, and the queue
+and the tracker are in the strip about 1.6 mm to the north. ``hstx_host_in``
+crosses that distance between registers only, with no gate at either end:
+
+=====  =============================  =========================================
+Stage  Where                          Registers
+=====  =============================  =========================================
+pin    beside the host pins           pin_valid, pin_type, pin_seq (no reset)
+strip  in the strip, by the tracker   in_valid, in_type, in_seq, in_ready,
+                                      flush_q
+queue  in the strip                   four entries, count, host_msg_ready
+=====  =============================  =========================================
+
+A message transferred at edge E is in the pin registers after E, in the strip
+registers after E + 1 and in the queue after E + 2. The pin registers take
+host_msg_valid as it is, and the strip decides whether the word was a
+transfer from its own delayed copies of host_msg_ready (ready_q, then
+in_ready). flush_q is flush_active one cycle late, so every message is judged
+by the window of the cycle after its transfer, as `Lane reset and host
+messages`_ states.
+
+host_msg_ready is a register and never depends on host_msg_valid, so every
+cycle with ready high counts as a transfer. Two such messages can be on their
+way and not yet counted in the queue: the one in the pin registers and the
+one of the current cycle. Ready is set for the next cycle only while the
+queue count after this cycle's push and pop, plus ready_q, plus
+host_msg_ready, is below four. The queue therefore never overflows and no
+accepted message is lost.
+
+The tracker takes a message at most every three cycles (seven for an
+acknowledgment). The loop from a pop to the next message in the queue is four
+cycles, which four entries cover, so the host port keeps the tracker's rate
+whenever the host has messages waiting, and HOST_QUEUE_DEPTH stays 4. The
+strip stage adds one cycle to every host message. An acknowledgment
+transferred at edge E sets oldest_seq at E + 5 and moves rptr at E + 9.
+
 Pulse path
 ----------
 
@@ -512,11 +577,11 @@ when::
     128 + A <= 516, so A <= 388 cycles (2.8 us)
 
 The block's own pipeline takes part of this, about 11 cycles from the last
-word's slot to the trailer on lane_tx and about 10 cycles from host_msg_valid
-to the retirement (estimates). The host and its PHY therefore have about 370
-cycles (2.7 us) from the trailer to the acknowledgment. The bound is nearly
-the same for shorter packets, because the 384 words left behind a new packet
-always cover about 388 cycles of traffic.
+word's slot to the trailer on lane_tx and about 11 cycles from host_msg_valid
+to the retirement and the updated buffer space (estimates). The host and its
+PHY therefore have about 366 cycles (2.7 us) from the trailer to the
+acknowledgment. The bound is nearly the same for shorter packets, because the
+384 words left behind a new packet always cover about 388 cycles of traffic.
 
 With a longer delay the lanes wait for space, and four maximal packets take
 128 + A cycles instead of 516. The video target then still holds up to
@@ -695,12 +760,14 @@ no room for the wires. With the AXI4-Lite pins beside the partitions the first
 global route of the top overflowed on 1,961 edges at the west edge. With the
 pins in the strip's height it had no overflow (run top-r1b).
 
-Host messages run about 1.5 mm up the middle channel to hstx_host_in in the
-strip, as buffered wire within the 3.45 ns left after the 3.6 ns input delay
-and the uncertainty. The ready output takes the same wire back. At placement
-with ideal clocks lane_clk has a WNS of +0.23 ns (run top-r2), so no register
-was added near the channel's south end. The clock latency is judged after the
-clock tree.
+Host messages are registered at their pins on the south edge and run about
+1.6 mm up the middle channel to a second register stage of hstx_host_in in the
+strip. The wire between the two stages has a whole cycle and no logic at
+either end. The first routed sign-off of the top (run top-r6) read -12.43 ns
+from the single input register at the pins to the counters in the strip, so
+the second stage was added (section Host message input). The ready output is
+a register in the strip and takes the same channel back, within the 3.45 ns
+left after the 3.6 ns output delay and the uncertainty.
 
 Pass-through bus
 ----------------
@@ -840,13 +907,37 @@ MBIST
 
 mbist_mode holds the functional lane logic in reset, so no functional macro
 access happens in MBIST mode. The macros forbid any access in the cycle before
-and after BIST_EN changes, so the controller keeps two idle cycles on each
-side:
+and after BIST_EN changes, so the controller counts two idle cycles on each
+side of its own BIST_EN change (SETTLE_CYCLES). The hold leaves the controller
+as func_stop, the OR of its hold register and the registered mbist_mode, and
+reaches the top's lane logic through the functional reset registers and the
+partitions through the slice and partition input registers. The events fall
+on these edges:
 
-* When mbist_mode rises, the functional lane logic is held in reset at once,
-  and BIST_EN of all 18 macros rises two idle cycles later.
-* When mbist_mode falls and no run is in progress, BIST_EN falls and the
-  functional reset is released two cycles later.
+=====  ====================================================================
+Edge   Entering MBIST (edge 0 registers mbist_mode high)
+=====  ====================================================================
+1      top lane logic in reset, descriptor macros idle from here
+3      partition lanes in reset, buffer macros idle from here
+4      BIST_EN rises at the descriptor macros
+6      BIST_EN rises at the buffer macros
+=====  ====================================================================
+
+=====  ====================================================================
+Edge   Leaving MBIST (edge 0 lowers BIST_EN at the controller)
+=====  ====================================================================
+0      BIST_EN falls at the descriptor macros
+2      BIST_EN falls at the buffer macros
+4      functional reset registers release the top lane logic, and the flush
+       window starts
+5      vid_tready, io_msg_ready and host_msg_ready rise
+6      partition lanes leave reset
+=====  ====================================================================
+
+Every macro therefore sees at least two idle cycles before BIST_EN rises and
+three after it falls. The registered mode bit is not cleared by the lane
+reset, so when a lane reset ends with mbist_mode high the lane logic stays in
+reset and BIST is entered again without a cycle of functional operation.
 
 A run starts on a rising edge of mbist_start while mbist_mode is high and
 BIST_EN is up. It is March C- on every macro in parallel, one operation a

@@ -83,6 +83,9 @@ module hstx_axil_regs
   logic        oldest_toggle;
   logic        clear_seen;
   logic        oldest_seen;
+  logic        drop_taken;
+  logic        timer_taken;
+  logic        replay_taken;
   logic [1:0]  drop_count;
   logic [1:0]  timer_count;
   logic [1:0]  replay_count;
@@ -207,6 +210,19 @@ module hstx_axil_regs
   assign replay_oldest = oldest_toggle ^ oldest_seen;
 
   // EVENT COUNTERS
+  // The events come from the centre of the strip and the counters sit at its
+  // west end, so each event is registered before its adder.
+  always_ff @(posedge lane_clk or negedge por_rst_n)
+    if (!por_rst_n) begin
+      drop_taken <= 1'b0;
+      timer_taken <= 1'b0;
+      replay_taken <= 1'b0;
+    end else begin
+      drop_taken <= drop_event;
+      timer_taken <= timer_event;
+      replay_taken <= replay_event;
+    end
+
   // An AXI cycle spans two lane cycles, so a two-bit counter moves by at most
   // two between samples and never returns to the value last seen.
   always_ff @(posedge lane_clk or negedge por_rst_n)
@@ -215,9 +231,9 @@ module hstx_axil_regs
       timer_count <= '0;
       replay_count <= '0;
     end else begin
-      drop_count <= drop_count + 2'(drop_event);
-      timer_count <= timer_count + 2'(timer_event);
-      replay_count <= replay_count + 2'(replay_event);
+      drop_count <= drop_count + 2'(drop_taken);
+      timer_count <= timer_count + 2'(timer_taken);
+      replay_count <= replay_count + 2'(replay_taken);
     end
 
   always_ff @(posedge axil_clk or negedge por_rst_n)

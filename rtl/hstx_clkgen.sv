@@ -7,7 +7,7 @@ module hstx_clkgen (
   input  logic fb_clk,
   input  logic fb_rst_n,
   input  logic scan_mode,
-  input  logic func_hold,
+  input  logic func_stop,
   output logic axil_clk,
   output logic lane_reset_n,
   output logic func_reset_n,
@@ -17,6 +17,7 @@ module hstx_clkgen (
 );
 
   logic divider_phase;
+  logic func_run;
 
   // RESET SYNCHRONISERS
   hstx_reset_sync u_lane_reset (
@@ -64,7 +65,17 @@ module hstx_clkgen (
   );
 
   // FUNCTIONAL RESET
-  // The MBIST hold register is a scan register, so it is ignored in scan mode.
-  assign func_reset_n = lane_reset_n & (scan_mode | !func_hold);
+  // The MBIST hold is taken as data by a reset register among the loads of
+  // each region (this one for the centre units, one in each slice), so no
+  // asynchronous release crosses the strip. func_stop is already on lane_clk,
+  // so one register is enough and a lane reset is released no later.
+  (* keep *)
+  always_ff @(posedge lane_clk or negedge lane_reset_n)
+    if (!lane_reset_n)
+      func_run <= 1'b0;
+    else
+      func_run <= !func_stop;
+
+  assign func_reset_n = scan_mode ? lane_reset_n : func_run;
 
 endmodule

@@ -1,4 +1,4 @@
-// Host message input register and queue.
+// Host message input registers and queue.
 module hstx_host_in
   import hstx_pkg::*;
 (
@@ -18,9 +18,16 @@ module hstx_host_in
   localparam int PTR_BITS = $clog2(HOST_QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(HOST_QUEUE_DEPTH + 1);
 
+  logic                  pin_valid;
+  logic [1:0]            pin_type;
+  logic [SEQ_BITS-1:0]   pin_seq;
+  logic                  ready_q;      // ready in the cycle that the pin registers took
   logic                  in_valid;
+  logic                  in_ready;
   logic [1:0]            in_type;
   logic [SEQ_BITS-1:0]   in_seq;
+  logic                  flush_q;
+  logic                  taken;
   logic                  push;
   logic [PTR_BITS-1:0]   write_ptr;
   logic [PTR_BITS-1:0]   read_ptr;
@@ -30,21 +37,41 @@ module hstx_host_in
   logic [1:0]            entry_type [HOST_QUEUE_DEPTH];
   logic [SEQ_BITS-1:0]   entry_seq [HOST_QUEUE_DEPTH];
 
-  // INPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      in_valid <= 1'b0;
-    else
-      in_valid <= host_msg_valid & host_msg_ready;
-
+  // PIN REGISTERS
+  // These stand at the host pins, about 1.6 mm from the rest of the unit, so
+  // they take the pins with no gate and no reset. The strip registers below
+  // decide from their own copy of ready whether the word was a transfer.
   always_ff @(posedge clk) begin
-    in_type <= host_msg_data[31:30];
-    in_seq <= host_msg_data[SEQ_BITS-1:0];
+    pin_valid <= host_msg_valid;
+    pin_type <= host_msg_data[31:30];
+    pin_seq <= host_msg_data[SEQ_BITS-1:0];
   end
 
-  // Messages that arrive in the flush window after a lane reset are dropped here.
-  assign push = in_valid & !flush_active;
-  assign stale_drop = in_valid & flush_active;
+  // STRIP REGISTERS
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      in_valid <= 1'b0;
+      in_ready <= 1'b0;
+      flush_q <= 1'b1;
+    end else begin
+      ready_q <= host_msg_ready;
+      in_valid <= pin_valid;
+      in_ready <= ready_q;
+      flush_q <= flush_active;
+    end
+
+  always_ff @(posedge clk) begin
+    in_type <= pin_type;
+    in_seq <= pin_seq;
+  end
+
+  assign taken = in_valid & in_ready;
+
+  // The window is taken a cycle late, as the message is, so a message is
+  // judged by the window of the cycle after its transfer.
+  assign push = taken & !flush_q;
+  assign stale_drop = taken & flush_q;
 
   // QUEUE
   always_ff @(posedge clk or negedge rst_n)
@@ -71,9 +98,12 @@ module hstx_host_in
   assign head_seq = entry_seq[read_ptr];
 
   // READY
-  // Ready assumes that a message is accepted whenever it was high, so that it
-  // never depends on the valid pin.
-  assign claimed = (COUNT_BITS + 1)'(count_next) + (COUNT_BITS + 1)'(host_msg_ready);
+  // Ready never depends on the valid pin, so every cycle with ready high
+  // counts as a transfer. Two of them are on their way and not yet in count,
+  // the one in the pin registers and the one of the current cycle.
+  assign claimed = (COUNT_BITS + 1)'(count_next)
+                 + (COUNT_BITS + 1)'(ready_q)
+                 + (COUNT_BITS + 1)'(host_msg_ready);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)

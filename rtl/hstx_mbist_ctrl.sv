@@ -8,7 +8,7 @@ module hstx_mbist_ctrl
   input  logic               mbist_start,
   input  logic [4*PAIRS-1:0] pair_fail,
   input  logic [95:0]        table_data,
-  output logic               func_hold,
+  output logic               func_stop,
   output logic               bist_en,
   output logic               op_valid,
   output logic               op_write,
@@ -30,6 +30,7 @@ module hstx_mbist_ctrl
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic       mode_q;
+  logic       func_hold;
   logic       start_q;
   logic       start_prev;
   logic [1:0] settle;
@@ -52,14 +53,17 @@ module hstx_mbist_ctrl
   logic [1:0] table_fail;
 
   // MODE SEQUENCING
+  // mode_q is left out of the lane reset, so it holds the pin when a lane
+  // reset ends and func_stop keeps the lane logic held from the first edge.
+  always_ff @(posedge clk)
+    mode_q <= mbist_mode;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      mode_q <= 1'b0;
-      func_hold <= 1'b1;
+      func_hold <= 1'b0;
       bist_en <= 1'b0;
       settle <= '0;
     end else begin
-      mode_q <= mbist_mode;
       if (!func_hold) begin
         if (mode_q) begin
           func_hold <= 1'b1;
@@ -77,6 +81,8 @@ module hstx_mbist_ctrl
         settle <= SETTLE_CYCLES;
       end
     end
+
+  assign func_stop = func_hold | mode_q;
 
   // START
   hstx_sync u_start_sync (

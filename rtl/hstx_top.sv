@@ -65,7 +65,7 @@ module hstx_top
   logic por_reset_n;
   logic axil_reset_n;
   logic fb_reset_n;
-  logic func_hold;
+  logic func_stop;
 
   // video and framing
   logic         head_valid;
@@ -177,7 +177,7 @@ module hstx_top
     .fb_clk       (fb_clk),
     .fb_rst_n     (fb_rst_n),
     .scan_mode    (scan_mode),
-    .func_hold    (func_hold),
+    .func_stop    (func_stop),
     .axil_clk     (axil_clk),
     .lane_reset_n (lane_reset_n),
     .func_reset_n (func_reset_n),
@@ -384,7 +384,7 @@ module hstx_top
     .mbist_start (mbist_start),
     .pair_fail   (pair_fail),
     .table_data  (table_data),
-    .func_hold   (func_hold),
+    .func_stop   (func_stop),
     .bist_en     (bist_en),
     .op_valid    (op_valid),
     .op_write    (op_write),
@@ -408,20 +408,39 @@ module hstx_top
   // the strip is too wide to cross in the cycle that makes the decision.
   // The copies are kept so that synthesis does not merge them into one.
   for (genvar k = 0; k < PAIRS; k++) begin : g_slice
+    logic         run;
+    logic         reset_n;
+    slot_repeat_t slot;
+    logic         credit;
+
+    // The slice has its own functional reset register, as the centre units
+    // have theirs in the clock generator.
     (* keep *)
-    always_ff @(posedge lane_clk or negedge func_reset_n)
-      if (!func_reset_n) begin
-        pair_slot[k] <= '0;
-        pair_credit[k] <= 1'b0;
+    always_ff @(posedge lane_clk or negedge lane_reset_n)
+      if (!lane_reset_n)
+        run <= 1'b0;
+      else
+        run <= !func_stop;
+
+    assign reset_n = scan_mode ? lane_reset_n : run;
+
+    (* keep *)
+    always_ff @(posedge lane_clk or negedge reset_n)
+      if (!reset_n) begin
+        slot <= '0;
+        credit <= 1'b0;
       end else begin
-        pair_slot[k].live_valid <= slot_live;
-        pair_slot[k].replay_valid <= slot_replay;
-        pair_slot[k].first <= slot_first;
-        pair_slot[k].last <= slot_last;
-        pair_slot[k].addr <= slot_addr;
-        pair_slot[k].msg_valid <= msg_word_valid;
-        pair_credit[k] <= credit_out[k];
+        slot.live_valid <= slot_live;
+        slot.replay_valid <= slot_replay;
+        slot.first <= slot_first;
+        slot.last <= slot_last;
+        slot.addr <= slot_addr;
+        slot.msg_valid <= msg_word_valid;
+        credit <= credit_out[k];
       end
+
+    assign pair_slot[k] = slot;
+    assign pair_credit[k] = credit;
 
     (* keep *)
     always_ff @(posedge lane_clk) begin
@@ -436,7 +455,7 @@ module hstx_top
         pair_bist[k].hold <= 1'b1;
         pair_fail[k] <= '0;
       end else begin
-        pair_bist[k].hold <= func_hold;
+        pair_bist[k].hold <= func_stop;
         pair_bist[k].enable <= bist_en;
         pair_bist[k].valid <= op_valid;
         pair_bist[k].write <= op_write;
