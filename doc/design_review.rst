@@ -35,10 +35,15 @@ bench runs by their test.
        acknowledgment delay).
      - serious
      - A maximal packet stores 128 words and four fill the buffer. The
-       acknowledgment delay (388 cycles) is stated.
-     - test=workload, acknowledgments at 388 cycles
-     - partly run: passes with acknowledgments after 100 cycles, 97.86 %
-       (bench run test=workload). Acknowledgments at 388 cycles not run yet.
+       acknowledgment delay (388 cycles) is stated. Buffer room is checked
+       for each beat instead of 128 words at a packet's start (see below).
+     - test=workload, acknowledgments 372 cycles after each trailer (388 by
+       the specification's count), one frame each of 60, 127, 252 and
+       1,000-beat lines with one message a line and of 252-beat lines with
+       ten
+     - passes, worst case 94.03 % on 60-beat lines (bench run
+       test=workload). With the 128-word start rule the same run gave
+       72.75 % on 127-beat lines.
    * - O3
      - Registering lane_tx again at the top makes 9 registers on the pulse
        path.
@@ -257,6 +262,19 @@ showed that with a 9-bit offset it reads a full buffer as empty
 (``tests/cases/protocol_replay_full_buffer.txt``). Free space is now
 512 - (wptr - rptr), and no live packet starts while a replay waits, runs or
 is held. The specification, section Resend buffer, gives the rule.
+
+The same review's 128-word start rule (O2) missed the video target once the
+bench acknowledged at the specification's delay. A line of 127 beats is a
+packet of 126 beats and one of 1 beat, and the short packet still waited for
+128 free words, so video was accepted on 72.75 % of cycles (bench run
+test=workload before the change). A packet now starts with 3 free words, and
+each beat waits for room for itself and the length word. A packet can then
+wait for room while a replay waits for the packet to end, and a host that
+has lost a packet and its resend request would leave both waiting for ever.
+Such a packet is closed after 1,024 cycles, and its line goes on in the next
+packet. The specification, sections Reservation and Acknowledgment delay,
+gives both rules. The change was reviewed again with the requirements and
+the plan as rows R below.
 
 Other results
 =============

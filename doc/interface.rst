@@ -252,11 +252,14 @@ A packet on each lane is a header, one payload word per beat (beat word j on
 lane j), a length word and a trailer. All eight lanes carry the same number of
 words. Message words can fall anywhere between these words, including between
 the length word and the trailer. Idle words can fall inside a packet when the
-video source pauses in a line or credits run out. A replay is never sent
-inside another packet.
+video source pauses in a line, credits run out or the resend buffer is full.
+A replay is never sent inside another packet.
 
 A line is cut into packets of 126 beats, and the last packet of the line takes
-the rest (1 to 126 beats). The byte count of a packet is 32 times its beats,
+the rest (1 to 126 beats). One exception: a packet that has waited 1,024 lane
+cycles for buffer room while a replay waits is closed with the beats it has,
+and the line goes on in the next packet, which carries no start-of-line flag.
+This happens only when the host has stopped acknowledging. The byte count of a packet is 32 times its beats,
 less the missing bytes of a short last beat. Bytes past the valid count are
 sent as 0x00. The first live packet after a lane reset has sequence number 0,
 and each following one takes the next number, modulo 2^16.

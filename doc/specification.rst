@@ -308,8 +308,11 @@ scheduler issues the live word for it. The scheduler issues one slot a cycle
 to all eight lanes in lockstep, carrying idle, a live word or a replay word.
 Every live or replay slot spends a credit.
 
-A packet starts (header slot) when the resend buffer has at least 128 free
-words, the flush window is over, VIDEO_EN is set and no replay is waiting.
+A packet starts (header slot) when the resend buffer has at least 3 free
+words (header, first beat and length word), the flush window is over,
+VIDEO_EN is set and no replay is waiting. Each later beat is taken only with
+room for itself and the length word, so a packet can pause for room inside a
+line as it pauses for the video source (section Reservation).
 The scheduler can issue a header in the slot right after the previous
 packet's length word, so a packet costs no slot beyond its own words.
 Replays start only between packets and run a whole packet, one slot per
@@ -508,27 +511,38 @@ rounded up), and with m messages a line the condition becomes
 L >= 15 (3p + m). We assume one message a line. A line of one packet then
 needs at least 60 beats. For two or more packets the line is longer than
 126 (p - 1) beats, which is more than 15 (3p + 1), so every line of 60 beats
-or more meets the target.
+or more meets the target. This holds only while the resend buffer does not
+hold the scheduler back, which is why room is checked for each word
+(`Reservation`_) and the acknowledgment delay is bounded (`Acknowledgment
+delay`_).
 
-============  =======  ===============  ===========  ========
-Line (beats)  Packets  Messages a line  Lane cycles  Accepted
-============  =======  ===============  ===========  ========
-60            1        1                64           93.75 %
-127           2        1                134          94.8 %
-252           2        1                259          97.3 %
-252           2        10               268          94.0 %
-1,000         8        1                1,025        97.6 %
-============  =======  ===============  ===========  ========
+============  =======  ===============  ===========  ========  ==========
+Line (beats)  Packets  Messages a line  Lane cycles  Accepted  Measured
+============  =======  ===============  ===========  ========  ==========
+60            1        1                64           93.75 %   94.03 %
+127           2        1                134          94.8 %    94.57 %
+252           2        1                259          97.3 %    96.64 %
+252           2        10               268          94.0 %    94.22 %
+1,000         8        1                1,025        97.6 %    96.65 %
+============  =======  ===============  ===========  ========  ==========
 
 At 252 beats a line the assumed rate is one message every 259 cycles
 (1.9 us). Lines of that length keep the target with up to 10 messages a line.
 These figures also need a FIFO depth as set in `Credit loop and FIFO
-depth`_ and acknowledgments within the delay derived in `Acknowledgment
-delay`_.
+depth`_.
 
-Bench run test=workload sends a frame of 16 lines of 252 beats with one
-message a line and acknowledgments after 100 cycles. Video is accepted on
-97.86 % of cycles (4,032 beats in 4,120 cycles).
+The measured column is bench run test=workload. It sends one frame for each
+row, of 7,680 to 8,128 beats, with the messages at random places in each
+line. The host acknowledges every packet 372 cycles after its trailer on
+lane_tx, which the bench counts as A = 388 cycles by taking 16 cycles for the
+design's own share. The estimates in `Acknowledgment delay`_ put that share
+at about 21 cycles, so the run's delay is a few cycles longer than A. The
+worst row is the 60-beat one, 7,680 beats in 8,168 cycles (94.03 %), which
+the run reports as video_accept_pct. A row can measure slightly above its
+computed figure because the bench stops counting at the last accepted beat
+while the lane FIFO still holds words. The 127-beat, 1,000-beat and
+252-beat rows with one message measure below it, because at this delay the
+lanes wait for space for a cycle or two a maximal packet.
 
 Resend buffer
 =============
@@ -539,8 +553,56 @@ Reservation
 Every lane has 512 buffer words. All lanes write at one address, so one write
 pointer and one descriptor serve all eight. A maximal packet stores 128 words
 on each lane (header, 126 payload words and the length word), and four such
-packets fill the buffer exactly. A packet starts only with 128 words free, so
-a packet never waits for space once it has started.
+packets fill the buffer exactly.
+
+Room is checked for every word instead of being reserved for a whole packet.
+The framer takes a beat only while the buffer has room for that beat's word
+and for the length word that the packet still owes. It starts a packet only
+with room for the header, the first beat and the length word. The length word
+itself needs no check, because its room was held by the last beat.
+
+=============  ==================  =====================================
+Slot           Words needed        Allowed while (wptr - rptr) is
+=============  ==================  =====================================
+header         3                   at most 509
+payload beat   2                   at most 510
+length word    0 (already held)    any
+=============  ==================  =====================================
+
+A beat without room stays in the skid buffer, and the packet pauses between
+its words exactly as it does when vid_tvalid is low. The lanes send idle
+words in the gap, and the CRC skips them.
+
+Both room flags (space_ok for the header, beat_space_ok for a beat) are
+registers, so that the path from the tracker to vid_tready stays short. Each
+is computed one cycle ahead from wptr - rptr. In that cycle at most one live
+word can be granted, and the grant is added before the compare, so the
+limits in the table are exact and need no further margin. A retirement at
+the same edge is seen a cycle later, which only delays a slot.
+
+The first rule started a packet only with 128 words free, so that a packet
+never waited once it had started. It missed the video target. The one-beat
+tail packet of a 127-beat line stores 3 words but waited for a whole maximal
+packet to retire, and 60-beat lines stalled with 434 of 512 words in use.
+Bench run test=workload gave 72.75 % on 127-beat lines and 92.16 % on 60-beat
+lines under that rule.
+
+A packet that waits for room is never alone in the buffer. A beat waits only
+when at least 511 words are held. The packet under way holds at most 127 of
+them before its length word, so at least 384 words belong to committed
+packets, and their acknowledgments free the room.
+
+That argument needs the host to go on acknowledging. A host that has lost a
+packet and then its resend request acknowledges nothing past the lost
+packet, and the replay timer queues that packet for replay. The replay waits
+for the packet boundary, so a packet paused for room would hold it for ever.
+To avoid this, a packet that has waited ROOM_WAIT_CYCLES (1,024 cycles) for a
+beat's room while a replay waits is closed with the beats it has. Its length
+word has the end of line flag clear, and the rest of the line follows in the
+next packet without the start of line flag. With acknowledgments within the
+delay of `Acknowledgment delay`_ a pause for room ends within about 400
+cycles, so no packet is cut in normal operation. No bench run reaches the cut
+yet.
 
 Free space is counted from the retire pointer alone::
 
@@ -567,25 +629,41 @@ Acknowledgment delay
 --------------------
 
 Let A be the time from the cycle after a packet's last word is issued to the
-cycle in which its acknowledgment retires it. Back-to-back maximal packets
-take 129 lane cycles each (128 words and the trailer). Packets k + 1 to k + 3
-hold 384 words, so packet k + 4 can start only once packet k is retired.
-Packet k + 4 is due 4 x 129 = 516 cycles after packet k starts, and packet k
-ends its issue 128 cycles after it starts. The lanes never wait for space
-when::
+cycle in which its acknowledgment retires it. The specification's value is
+A = 388 cycles (2.8 us). The block's own pipeline takes part of this, about
+11 cycles from the last word's slot to the trailer on lane_tx and about 11
+cycles from host_msg_valid to the retirement and the updated buffer space
+(estimates). The host and its PHY therefore have about 366 cycles (2.7 us)
+from the trailer to the acknowledgment.
 
-    128 + A <= 516, so A <= 388 cycles (2.8 us)
+While packet k waits for its acknowledgment, the scheduler goes on issuing
+the packets behind it. A beat is issued only while at most 510 words are
+held, so the lanes never wait for space when packet k and every word issued
+in the A cycles after it fit in 511 words::
 
-The block's own pipeline takes part of this, about 11 cycles from the last
-word's slot to the trailer on lane_tx and about 11 cycles from host_msg_valid
-to the retirement and the updated buffer space (estimates). The host and its
-PHY therefore have about 366 cycles (2.7 us) from the trailer to the
-acknowledgment. The bound is nearly the same for shorter packets, because the
-384 words left behind a new packet always cover about 388 cycles of traffic.
+    P + A x W / C <= 511
 
-With a longer delay the lanes wait for space, and four maximal packets take
-128 + A cycles instead of 516. The video target then still holds up to
-A = 409 cycles (3.0 us), since 504 / 537 is just above 15 / 16.
+Here P is the number of words that packet k stores, and the traffic stores W
+words in C lane cycles. For back-to-back maximal packets P = 128 and
+W / C = 128 / 129, which gives A <= 385 cycles. The bound for each row of the
+throughput table follows.
+
+============  ========  ===  ===========  ======================
+Line (beats)  Messages  P    W / C        Lanes never wait up to
+============  ========  ===  ===========  ======================
+60            1         62   62 / 64      A = 463
+127           1         128  131 / 134    A = 391
+252           1         128  256 / 259    A = 387
+252           10        128  256 / 268    A = 400
+1,000         1         128  1016 / 1025  A = 386
+============  ========  ===  ===========  ======================
+
+At A = 388 the 252-beat and 1,000-beat lines with one message therefore wait
+for a cycle or two a maximal packet, and still meet the video target by
+about 2.9 points (`Packet overhead and throughput`_). The 127-beat lines
+have the least margin. Bench run test=workload with the acknowledgments 4
+cycles later than the specification's (+ack_delay=376) accepts 93.68 % of
+cycles on them, below the target.
 
 Memories
 ========

@@ -3,8 +3,9 @@ const
   SEQ_MOD: 4;
   TABLE_SIZE: 2;
   BUF_WORDS: 6;
-  MAX_WORDS: 3;
-  SPACE_LIMIT: 3;            -- BUF_WORDS - MAX_WORDS
+  MAX_WORDS: 4;
+  START_LIMIT: 3;            -- BUF_WORDS less header, one beat and length word
+  BEAT_LIMIT: 4;             -- BUF_WORDS less beat and length word
   REPLAY_DEPTH: 2;
 
 type
@@ -38,6 +39,7 @@ var
   wptr: pointer_t;
   rptr: pointer_t;
   space_ok: boolean;
+  beat_space_ok: boolean;
 
   -- live packet
   issuing: boolean;
@@ -207,6 +209,7 @@ begin
   wptr := 0;
   rptr := 0;
   space_ok := true;
+  beat_space_ok := true;
   issuing := false;
   undefine live_offset;
   live_count := 0;
@@ -249,6 +252,7 @@ var
   used: used_t;
   replay_busy: boolean;
   start: boolean;
+  closing: boolean;
   live_word: boolean;
   commit: boolean;
   live_grant: boolean;
@@ -277,8 +281,13 @@ begin
   used := used_words();
   replay_busy := flag_valid | replay_count > 0 | replay_state != REPLAY_IDLE | replay_active;
   start := !issuing & go & space_ok & !replay_busy;
-  live_word := issuing & go;
-  commit := live_word & (last | live_count = MAX_WORDS - 1);
+  closing := last | live_count = MAX_WORDS - 1;
+  live_word := issuing & go & (closing | beat_space_ok);
+  commit := live_word & closing;
+  if issuing & go & !closing & !beat_space_ok then
+    cover "beat waits for buffer room" true;
+    cover "beat waits for buffer room while a replay waits" replay_busy;
+  end;
   live_grant := start | live_word;
   replay_grant := replay_active & go;
   assert !(live_grant & replay_active) "live slot during a replay";
@@ -326,11 +335,13 @@ begin
     cover "resend waits for replay queue room" true;
   end;
 
-  -- SPACE FLAG
+  -- SPACE FLAGS
   if live_grant then
-    space_ok := used < SPACE_LIMIT;
+    space_ok := used < START_LIMIT;
+    beat_space_ok := used < BEAT_LIMIT;
   else
-    space_ok := used <= SPACE_LIMIT;
+    space_ok := used <= START_LIMIT;
+    beat_space_ok := used <= BEAT_LIMIT;
   end;
 
   -- LIVE WORDS
@@ -363,7 +374,7 @@ begin
     if replay_index = replay_words - 1 then
       if !in_window(replay_seq, oldest_seq, commit_seq) then
         cover "replayed packet acknowledged during its replay" true;
-        cover "acknowledgment frees space during a replay" used <= SPACE_LIMIT;
+        cover "acknowledgment frees space during a replay" used <= START_LIMIT;
       end;
       replay_active := false;
       undefine replay_seq;

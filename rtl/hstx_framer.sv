@@ -10,6 +10,7 @@ module hstx_framer
   input  logic [5:0]          head_bytes,
   input  logic                video_en,
   input  logic                space_ok,
+  input  logic                beat_space_ok,
   input  logic                flush_active,
   input  logic                replay_busy,
   input  logic                credit_ok,
@@ -28,6 +29,8 @@ module hstx_framer
 );
 
   localparam int BYTE_BITS = $clog2(MAX_PKT_WORDS * 32 + 1);
+  localparam int ROOM_WAIT_CYCLES = 1024;   // well past the acknowledgment delay of 388 cycles
+  localparam int WAIT_BITS = $clog2(ROOM_WAIT_CYCLES);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -45,13 +48,33 @@ module hstx_framer
   logic [8:0]           offset;
   logic                 packet_full;
   logic                 start_allowed;
+  logic                 room_stall;
+  logic                 cut;
+  logic [WAIT_BITS-1:0] room_wait;
 
   // SLOT GRANTS
   assign start_allowed = video_en && space_ok && !flush_active && !replay_busy;
   assign start = state == IDLE && head_valid && start_allowed && credit_ok;
-  assign take = state == BODY && head_valid && credit_ok;
+  assign take = state == BODY && head_valid && credit_ok && beat_space_ok;
   assign commit = state == TAIL && credit_ok;
   assign packet_full = words == 8'(MAX_PKT_WORDS + 1);
+
+  // ROOM TIMEOUT
+  // A packet that has waited ROOM_WAIT_CYCLES for buffer room while a replay
+  // waits is closed with the beats it has, and its line goes on in the next
+  // packet. A host that has lost a packet and its resend request acknowledges
+  // nothing more, so the room would never come and the replay, which waits for
+  // the packet boundary, would never start.
+  assign room_stall = state == BODY && !beat_space_ok && replay_busy;
+  assign cut = room_stall && room_wait == WAIT_BITS'(ROOM_WAIT_CYCLES - 1);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      room_wait <= '0;
+    else if (room_stall)
+      room_wait <= room_wait + 1'b1;
+    else
+      room_wait <= '0;
 
   // PACKET STATE
   always_ff @(posedge clk or negedge rst_n)
@@ -82,6 +105,9 @@ module hstx_framer
           state <= TAIL;
       end
 
+      if (cut)
+        state <= TAIL;
+
       if (commit) begin
         state <= IDLE;
         line_start <= end_of_line;
@@ -102,5 +128,12 @@ module hstx_framer
   assign packet_bytes = 16'(bytes);
   assign packet_end_of_line = end_of_line;
   assign packet_offset = offset;
+
+  // CHECKS
+  always @(posedge clk)
+    if (rst_n) begin
+      assert (!(take && cut));
+      assert (!(cut && words == 8'd2));
+    end
 
 endmodule

@@ -17,6 +17,7 @@ module hstx_seq_tracker
   output logic [SEQ_BITS-1:0] next_seq,
   output logic [8:0]          write_addr,
   output logic                space_ok,
+  output logic                beat_space_ok,
   output logic                flush_active,
 
   input  logic       replay_active,
@@ -56,7 +57,8 @@ module hstx_seq_tracker
   localparam int ADDR_BITS = $clog2(BUF_WORDS);
   localparam int FLUSH_BITS = $clog2(STALE_FLUSH_CYCLES);
   localparam int QUEUE_BITS = $clog2(REPLAY_QUEUE_DEPTH);
-  localparam logic [ADDR_BITS:0] SPACE_LIMIT = (ADDR_BITS + 1)'(BUF_WORDS - PKT_STORED_MAX);
+  localparam logic [ADDR_BITS:0] START_LIMIT = (ADDR_BITS + 1)'(BUF_WORDS - 3);  // header, first beat, length word
+  localparam logic [ADDR_BITS:0] BEAT_LIMIT = (ADDR_BITS + 1)'(BUF_WORDS - 2);   // beat, length word
   localparam logic [1:0] MSG_ACK = 2'd0;
   localparam logic [1:0] MSG_RESEND = 2'd1;
 
@@ -182,17 +184,25 @@ module hstx_seq_tracker
   assign retire_low = table_data[48 +: ADDR_BITS] + ADDR_BITS'(table_data[39:32]);
 
   // BUFFER SPACE
-  // Packets never start while a replay is waiting or running, so the packet
+  // No replay is set up or runs while live words are written, so the packet
   // being replayed never lies behind the retire pointer when space is judged.
   assign used = write_ptr - retire_ptr;
 
+  // The flags are registered to keep vid_tready's path short, so they see used
+  // one cycle late. At most one live word is granted in that cycle and
+  // live_grant adds it, so the limits are exact. A retirement at the same edge
+  // shows a cycle later, which is safe.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       space_ok <= 1'b1;
-    else if (live_grant)
-      space_ok <= used < SPACE_LIMIT;
-    else
-      space_ok <= used <= SPACE_LIMIT;
+      beat_space_ok <= 1'b1;
+    end else if (live_grant) begin
+      space_ok <= used < START_LIMIT;
+      beat_space_ok <= used < BEAT_LIMIT;
+    end else begin
+      space_ok <= used <= START_LIMIT;
+      beat_space_ok <= used <= BEAT_LIMIT;
+    end
 
   // FLUSH WINDOW
   always_ff @(posedge clk or negedge rst_n)
@@ -489,6 +499,7 @@ module hstx_seq_tracker
   always @(posedge clk)
     if (rst_n) begin
       assert (used <= (ADDR_BITS + 1)'(BUF_WORDS));
+      assert (packet_words <= 8'(PKT_STORED_MAX));
       assert (outstanding <= SEQ_BITS'(256));
       assert (!(commit && !in_packet));
       assert (!(host_state == HOST_USE && table_data[SEQ_BITS-1:0] != msg_seq));

@@ -102,6 +102,7 @@ module hstx_top
   logic [SEQ_BITS-1:0] next_seq;
   logic [8:0]          write_addr;
   logic                space_ok;
+  logic                beat_space_ok;
   logic                flush_active;
   logic                replay_active;
   logic                replay_busy;
@@ -216,6 +217,7 @@ module hstx_top
     .head_bytes         (head_bytes),
     .video_en           (video_en),
     .space_ok           (space_ok),
+    .beat_space_ok      (beat_space_ok),
     .flush_active       (flush_active),
     .replay_busy        (replay_busy),
     .credit_ok          (credit_ok),
@@ -299,6 +301,7 @@ module hstx_top
     .next_seq           (next_seq),
     .write_addr         (write_addr),
     .space_ok           (space_ok),
+    .beat_space_ok      (beat_space_ok),
     .flush_active       (flush_active),
     .replay_active      (replay_active),
     .replay_busy        (replay_busy),

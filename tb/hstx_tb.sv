@@ -9,9 +9,21 @@ module hstx_tb;
   localparam int MESSAGE_LATENCY = 8;
   localparam int RESET_GRACE = 8;            // cycles for the lanes and readies to follow a reset
   localparam int FLUSH_SLACK = 4;
+  // The specification's acknowledgment delay of 388 cycles counts from the cycle after a
+  // packet's last word is issued to its retirement. The host model counts from the trailer
+  // on lane_tx, so the design's least share (11 cycles to the trailer, 5 from the transfer
+  // to the retirement) comes off.
+  localparam int ACK_DELAY_LIMIT = 388 - 11 - 5;
+  localparam real VIDEO_ACCEPT_MIN = 93.75;
   localparam real FB_PERIOD = 10.0;
   localparam real DRIVE_DELAY = 1.0;         // inputs change this long after the rising edge
   localparam real SOURCE_LAG = 0.5;          // a push this much after the sources goes out at the next edge
+
+  // WORKLOAD LINES
+  // Line lengths and message counts of the specification's throughput table, each a frame of about 8,000 cycles
+  localparam int WORKLOAD_BEATS [5] = '{60, 127, 252, 252, 1000};
+  localparam int WORKLOAD_MESSAGES [5] = '{1, 1, 1, 10, 1};
+  localparam int WORKLOAD_LINES [5] = '{128, 64, 32, 32, 8};
 
   localparam logic [31:0] IDLE_DATA = 32'h505050BC;
   localparam logic [7:0] CODE_SOP = 8'hFB;

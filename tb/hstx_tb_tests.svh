@@ -1,44 +1,74 @@
     // WORKLOAD
-    static task automatic test_workload();
-      int lines;
-      int beats;
+    // Each frame starts with an empty buffer, because the previous one is drained and acknowledged first.
+    static task automatic workload_frame(int beats, int messages, int lines, output real percent, output string label);
+      string noun;
       longint base;
-      real percent;
-      realtime peak_start;
-      int replays_before;
+      longint cycles;
+      int section;
+      int position;
 
-      watchdog_cycles = 40000;
-      lines = 16;
-      beats = 252;
-      host_auto = 1'b1;
-      host_ack_delay_min = 100;
-      host_ack_delay_max = 100;
-      wait_flush();
-
-      // Full frame
+      video_first_offer = -1;
       base = video_transfers;
       video_measure = 1'b1;
       for (int line = 0; line < lines; line++)
         queue_line(beats, 32, line == 0);
-      for (int line = 0; line < lines; line++) begin
-        while (video_transfers < base + line * beats + random_range(20, 230))
-          drive_edge();
-        send_message();
-      end
-      wait_video_done(20000);
+      section = beats / messages;
+      for (int line = 0; line < lines; line++)
+        for (int message = 0; message < messages; message++) begin
+          position = line * beats + message * section + random_range(1, section - 1);
+          while (video_transfers < base + position)
+            drive_edge();
+          send_message();
+        end
+      wait_video_done(4 * beats * lines);
       video_measure = 1'b0;
-      percent = 100.0 * real'(video_transfers - base) / real'(video_last_transfer - video_first_offer + 1);
-      note($sformatf("frame of %0d beats accepted in %0d cycles", video_transfers - base,
-                     video_last_transfer - video_first_offer + 1));
-      figure("video_accept_pct", percent);
-      if (percent < 93.75)
-        fail($sformatf("video accepted on %0.2f %% of cycles", percent));
+
+      cycles = video_last_transfer - video_first_offer + 1;
+      percent = 100.0 * real'(video_transfers - base) / real'(cycles);
+      noun = messages == 1 ? "message" : "messages";
+      label = $sformatf("lines of %0d beats with %0d %s a line", beats, messages, noun);
+      note($sformatf("%0d %s: %0d beats accepted in %0d cycles, %0.2f %%", lines, label, video_transfers - base, cycles,
+                     percent));
+      drain_and_check(4000);
+    endtask
+
+    static task automatic test_workload();
+      int ack_delay;
+      real percent;
+      string label;
+      real worst;
+      string worst_case;
+      realtime peak_start;
+      int replays_before;
+
+      watchdog_cycles = 80000;
+      ack_delay = ACK_DELAY_LIMIT;
+      void'($value$plusargs("ack_delay=%d", ack_delay));
+      note($sformatf("acknowledgments %0d cycles after each trailer", ack_delay));
+      host_auto = 1'b1;
+      host_ack_delay_min = ack_delay;
+      host_ack_delay_max = ack_delay;
+      wait_flush();
+
+      // Line lengths
+      worst = 100.0;
+      foreach (WORKLOAD_BEATS[index]) begin
+        workload_frame(WORKLOAD_BEATS[index], WORKLOAD_MESSAGES[index], WORKLOAD_LINES[index], percent, label);
+        if (percent < worst) begin
+          worst = percent;
+          worst_case = label;
+        end
+      end
+      figure("video_accept_pct", worst);
 
       // Peak: every packet replayed, the bus toggling, video at full rate
+      // The peak keeps the short delay of the other tests so that live video does not wait for buffer space.
+      host_ack_delay_min = 100;
+      host_ack_delay_max = 100;
       host_resend_all = 1'b1;
       fb_toggle = 1'b1;
       for (int line = 0; line < 4; line++)
-        queue_line(beats, 32, line == 0);
+        queue_line(252, 32, line == 0);
       replays_before = replays_seen;
       while (replays_seen == replays_before)
         drive_edge();
@@ -55,6 +85,10 @@
       host_resend_all = 1'b0;
       fb_toggle = 1'b0;
       drain_and_check(20000);
+
+      // The throughput verdict waits for the peak phase, which gives the power window.
+      if (worst < VIDEO_ACCEPT_MIN)
+        fail($sformatf("video accepted on %0.2f %% of cycles, on %s", worst, worst_case));
     endtask
 
     // REPLAY
@@ -640,23 +674,21 @@
       expect_register(REG_STALE_DROPS, 0, "STALE_DROPS");
       expect_register(REG_EVENTS, 32'h5, "EVENTS after drops and replays");
 
-      // Buffer full: four packets of 102 words leave 104 free, too few for a fifth
+      // Buffer full: five packets of 102 words hold 510, and the sixth needs 3 free
       for (int line = 0; line < 6; line++)
         queue_line(100, 32, 1'b0);
-      wait_live(9, 3000);
+      wait_live(10, 3000);
       wait_cycles(600);
-      if (live_seen != 9 || packet_open)
-        fail("a packet started with fewer than 128 buffer words free");
+      if (live_seen != 10 || packet_open)
+        fail("a packet started with fewer than 3 buffer words free");
       expect_replay(5, 1'b1);
       send_host(resend_message(5));
       wait_replays(8, 1000);
       send_host(ack_message(5));
-      wait_live(10, 600);
-      wait_cycles(300);
-      if (live_seen != 10)
-        fail("more than one packet started after one packet was acknowledged");
-      send_host(ack_message(9));
       wait_live(11, 600);
+      wait_cycles(300);
+      if (live_seen != 11)
+        fail("more than one packet started after one packet was acknowledged");
       send_host(ack_message(10));
 
       // Stale messages after a lane reset
