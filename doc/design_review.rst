@@ -271,10 +271,47 @@ test=workload before the change). A packet now starts with 3 free words, and
 each beat waits for room for itself and the length word. A packet can then
 wait for room while a replay waits for the packet to end, and a host that
 has lost a packet and its resend request would leave both waiting for ever.
-Such a packet is closed after 1,024 cycles, and its line goes on in the next
+Such a packet is closed after 16 cycles, and its line goes on in the next
 packet. The specification, sections Reservation and Acknowledgment delay,
 gives both rules. The change was reviewed again with the requirements and
-the plan as rows R below.
+the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 17 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - R1
+     - 127-beat lines at full rate with packet 12 lost: acknowledgments stop
+       at 11, the packet under way pauses for room, and the replay waits
+       1,024 cycles for the close. The frame takes 9,753 cycles instead of
+       8,345.
+     - serious
+     - The close comes after 16 cycles, and the documents call it normal
+       during a resend.
+     - a bench test of a resend with a full buffer
+     - not run yet, no bench test reaches the close
+   * - R2
+     - Two resend requests for the packet under way while it pauses for
+       room: the second cannot be parked, so the host unit holds every
+       acknowledgment until the packet ends.
+     - minor
+     - None beyond R1. The hold now lasts at most the 16-cycle wait.
+     - as R1
+     - not run yet
+   * - R3
+     - The measured figures and the host's margin in the specification did
+       not match the bench log.
+     - minor
+     - Figures taken again from bench run test=workload, with the margin
+       stated (372 cycles pass, 376 fail).
+     - test=workload
+     - done
 
 Other results
 =============

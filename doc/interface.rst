@@ -256,10 +256,10 @@ video source pauses in a line, credits run out or the resend buffer is full.
 A replay is never sent inside another packet.
 
 A line is cut into packets of 126 beats, and the last packet of the line takes
-the rest (1 to 126 beats). One exception: a packet that has waited 1,024 lane
+the rest (1 to 126 beats). One exception: a packet that has waited 16 lane
 cycles for buffer room while a replay waits is closed with the beats it has,
 and the line goes on in the next packet, which carries no start-of-line flag.
-This happens only when the host has stopped acknowledging. The byte count of a packet is 32 times its beats,
+This happens when the host asks for a resend while the buffer is full. The byte count of a packet is 32 times its beats,
 less the missing bytes of a short last beat. Bytes past the valid count are
 sent as 0x00. The first live packet after a lane reset has sequence number 0,
 and each following one takes the next number, modulo 2^16.

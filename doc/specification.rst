@@ -520,10 +520,10 @@ delay`_).
 Line (beats)  Packets  Messages a line  Lane cycles  Accepted  Measured
 ============  =======  ===============  ===========  ========  ==========
 60            1        1                64           93.75 %   94.03 %
-127           2        1                134          94.8 %    94.57 %
-252           2        1                259          97.3 %    96.64 %
-252           2        10               268          94.0 %    94.22 %
-1,000         8        1                1,025        97.6 %    96.65 %
+127           2        1                134          94.8 %    94.34 %
+252           2        1                259          97.3 %    96.48 %
+252           2        10               268          94.0 %    94.21 %
+1,000         8        1                1,025        97.6 %    96.50 %
 ============  =======  ===============  ===========  ========  ==========
 
 At 252 beats a line the assumed rate is one message every 259 cycles
@@ -535,8 +535,11 @@ The measured column is bench run test=workload. It sends one frame for each
 row, of 7,680 to 8,128 beats, with the messages at random places in each
 line. The host acknowledges every packet 372 cycles after its trailer on
 lane_tx, which the bench counts as A = 388 cycles by taking 16 cycles for the
-design's own share. The estimates in `Acknowledgment delay`_ put that share
-at about 21 cycles, so the run's delay is a few cycles longer than A. The
+design's own share. At full rate the lane FIFO is backed up, so the share is
+larger, and the run's delay measured from the last word's slot averages 398
+cycles and reaches 416, above A. The host's margin is small: the same run
+passes with the acknowledgments 372 cycles after the trailer and fails on
+127-beat lines at 376. The margin depends on LANE_FIFO_DEPTH. The
 worst row is the 60-beat one, 7,680 beats in 8,168 cycles (94.03 %), which
 the run reports as video_accept_pct. A row can measure slightly above its
 computed figure because the bench stops counting at the last accepted beat
@@ -592,17 +595,17 @@ when at least 511 words are held. The packet under way holds at most 127 of
 them before its length word, so at least 384 words belong to committed
 packets, and their acknowledgments free the room.
 
-That argument needs the host to go on acknowledging. A host that has lost a
-packet and then its resend request acknowledges nothing past the lost
-packet, and the replay timer queues that packet for replay. The replay waits
-for the packet boundary, so a packet paused for room would hold it for ever.
-To avoid this, a packet that has waited ROOM_WAIT_CYCLES (1,024 cycles) for a
-beat's room while a replay waits is closed with the beats it has. Its length
-word has the end of line flag clear, and the rest of the line follows in the
-next packet without the start of line flag. With acknowledgments within the
-delay of `Acknowledgment delay`_ a pause for room ends within about 400
-cycles, so no packet is cut in normal operation. No bench run reaches the cut
-yet.
+That argument needs the host to go on acknowledging. Acknowledgments are
+cumulative, so a host that has lost a packet acknowledges nothing past it
+until its replay arrives, and the replay waits for the packet boundary. A
+packet paused for room would then hold the replay for ever. To avoid this, a
+packet that has waited 16 cycles for a beat's room while a replay waits is
+closed with the beats it has. The 16 cycles let an acknowledgment already on
+its way free the room first. The length word of a closed packet has the end
+of line flag clear, and the rest of the line follows in the next packet
+without the start of line flag. Under full-rate video a resend therefore
+often closes the packet under way early, which costs the line one more
+packet's overhead. No bench run reaches the close yet.
 
 Free space is counted from the retire pointer alone::
 
@@ -662,8 +665,8 @@ At A = 388 the 252-beat and 1,000-beat lines with one message therefore wait
 for a cycle or two a maximal packet, and still meet the video target by
 about 2.9 points (`Packet overhead and throughput`_). The 127-beat lines
 have the least margin. Bench run test=workload with the acknowledgments 4
-cycles later than the specification's (+ack_delay=376) accepts 93.68 % of
-cycles on them, below the target.
+cycles later (+ack_delay=376) accepts 93.44 % of cycles on them, below the
+target.
 
 Memories
 ========

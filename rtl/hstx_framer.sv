@@ -29,7 +29,7 @@ module hstx_framer
 );
 
   localparam int BYTE_BITS = $clog2(MAX_PKT_WORDS * 32 + 1);
-  localparam int ROOM_WAIT_CYCLES = 1024;   // well past the acknowledgment delay of 388 cycles
+  localparam int ROOM_WAIT_CYCLES = 16;     // covers an acknowledgment already on its way
   localparam int WAIT_BITS = $clog2(ROOM_WAIT_CYCLES);
 
   typedef enum logic [1:0] {
@@ -62,9 +62,9 @@ module hstx_framer
   // ROOM TIMEOUT
   // A packet that has waited ROOM_WAIT_CYCLES for buffer room while a replay
   // waits is closed with the beats it has, and its line goes on in the next
-  // packet. A host that has lost a packet and its resend request acknowledges
-  // nothing more, so the room would never come and the replay, which waits for
-  // the packet boundary, would never start.
+  // packet. Acknowledgments are cumulative, so a host that has lost a packet
+  // frees no room until that packet's replay arrives, and the replay waits for
+  // the packet boundary.
   assign room_stall = state == BODY && !beat_space_ok && replay_busy;
   assign cut = room_stall && room_wait == WAIT_BITS'(ROOM_WAIT_CYCLES - 1);
 
