@@ -49,7 +49,7 @@ SIGNOFF_OUT = build/signoff
 signoff: lock
 	$(MAKE) lane_pair-final-views
 	$(MAKE) lane_pair-fill
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(MAKE) top-fill
 	status=0; \
 	signoff run signoff/hstx_lane_pair.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hstx_lane_pair || status=1; \

@@ -39,11 +39,11 @@ scan-shift: $(LANE_PAIR_NETLIST) $(TOP_NETLIST)
 
 lane_pair-physical:
 	openroad -python -no_splash -exit scripts/check_physical.py --level pair --stage final \
-	  --odb $(LANE_PAIR_RESULTS)/6_final.odb
+	  --odb $(LANE_PAIR_ECO_RESULTS)/6_final.odb
 
 top-physical:
 	openroad -python -no_splash -exit scripts/check_physical.py --level top --stage final \
-	  --odb $(TOP_RESULTS)/6_final.odb
+	  --odb $(TOP_ECO_RESULTS)/6_final.odb
 
 physical-cases:
 	bash scripts/check_physical_cases.sh
@@ -51,8 +51,8 @@ physical-cases:
 # FINAL NETLISTS
 # The finish stage writes these netlists, so neither target starts a flow run, and a
 # missing netlist fails the check.
-LANE_PAIR_FINAL = $(LANE_PAIR_RESULTS)/6_final.v
-TOP_FINAL = $(TOP_RESULTS)/6_final.v
+LANE_PAIR_FINAL = $(LANE_PAIR_ECO_RESULTS)/6_final.v
+TOP_FINAL = $(TOP_ECO_RESULTS)/6_final.v
 NETSIM_FINAL = $(NETSIM)/final
 
 .PHONY: xcheck-final scan-shift-final scan-shift-cases
@@ -91,8 +91,8 @@ scan-shift-cases: $(TOP_NETLIST)
 # March C- over all 18 macros of the final netlists at speed, once with good macros and
 # once for each stuck read data bit in tests/cases/mbist_*.txt. The target does not build
 # the netlists: a missing one fails the check.
-LANE_PAIR_FINAL_NETLIST = $(LANE_PAIR_RESULTS)/6_final.v
-TOP_FINAL_NETLIST = $(TOP_RESULTS)/6_final.v
+LANE_PAIR_FINAL_NETLIST = $(LANE_PAIR_ECO_RESULTS)/6_final.v
+TOP_FINAL_NETLIST = $(TOP_ECO_RESULTS)/6_final.v
 MBIST_SIM = build/mbist_sim
 
 .PHONY: mbist-netlist

@@ -7,8 +7,8 @@ work = "build/hstx_lane_pair"
 
 [files]
 synth = "$work/results/ihp-sg13g2/hstx_lane_pair/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/hstx_lane_pair/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/hstx_lane_pair/base/6_final_filled.gds"
+odb = "$work/results/ihp-sg13g2/hstx_lane_pair/eco/6_final.odb"
+gds = "$work/results/ihp-sg13g2/hstx_lane_pair/eco/6_final_filled.gds"
 
 # MODES
 [[mode]]

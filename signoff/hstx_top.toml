@@ -5,8 +5,8 @@ related_clocks = [["lane_clk", "axil_clk", "s_axil_aclk"]]
 
 [files]
 synth = "build/hstx_top/results/ihp-sg13g2/hstx_top/base/1_2_yosys.v"
-odb = "build/hstx_top/results/ihp-sg13g2/hstx_top/base/6_final.odb"
-gds = "build/hstx_top/results/ihp-sg13g2/hstx_top/base/6_final_filled.gds"
+odb = "build/hstx_top/results/ihp-sg13g2/hstx_top/eco/6_final.odb"
+gds = "build/hstx_top/results/ihp-sg13g2/hstx_top/eco/6_final_filled.gds"
 
 # MODES
 [[mode]]
@@ -37,7 +37,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "hstx_lane_pair"
 lef = "build/hstx_lane_pair/abstract/hstx_lane_pair.lef"
-gds = "build/hstx_lane_pair/results/ihp-sg13g2/hstx_lane_pair/base/6_final_filled.gds"
+gds = "build/hstx_lane_pair/results/ihp-sg13g2/hstx_lane_pair/eco/6_final_filled.gds"
 lib = { slow = "build/hstx_lane_pair/abstract/hstx_lane_pair_slow.lib", fast = "build/hstx_lane_pair/abstract/hstx_lane_pair_fast.lib", typical = "build/hstx_lane_pair/abstract/hstx_lane_pair_typ.lib" }
 
 # POWER

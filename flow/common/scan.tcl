@@ -85,5 +85,53 @@ if {$chains != $::env(SCAN_CHAINS)} {
   utl::error FLW 955 "$chains scan chains stitched, $::env(SCAN_CHAINS) expected"
 }
 
+# CHAIN LINKS OFF FOR THE FIRST PLACEMENT
+# Where SCAN_ORDER_BY_PLACEMENT is set, each chain is written down from its tail to its
+# head and its links are taken off, so that the first global placement does not pull
+# flops together by name. scan_order.tcl links them again by placement.
+if {[env_var_equals SCAN_ORDER_BY_PLACEMENT 1]} {
+  set order [open $::env(RESULTS_DIR)/2_scan_order.txt w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set scan_in [$block findBTerm scan_in_$chain]
+    set scan_out [$block findBTerm scan_out_$chain]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      utl::error FLW 956 "chain $chain has no scan_in_$chain or scan_out_$chain port"
+    }
+    set names {}
+    set links {}
+    set output_pin ""
+    set net [$scan_out getNet]
+    while {[lsearch -exact [$net getBTerms] $scan_in] < 0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [[$driver getInst] findITerm SCD] eq "NULL"} {
+        utl::error FLW 957 "chain $chain meets [$net getName] with no scan flop driving it"
+      }
+      if {$output_pin eq ""} {
+        set output_pin [[$driver getMTerm] getName]
+      } elseif {[[$driver getMTerm] getName] ne $output_pin} {
+        utl::error FLW 958 "chain $chain links through [[$driver getMTerm] getName] and $output_pin"
+      }
+      set inst [$driver getInst]
+      set names [linsert $names 0 [$inst getName]]
+      lappend links [$inst findITerm SCD]
+      set net [[$inst findITerm SCD] getNet]
+      if {[llength $names] > 1000} {
+        utl::error FLW 959 "chain $chain does not reach scan_in_$chain"
+      }
+    }
+    puts $order [list scan_in_$chain scan_out_$chain $output_pin $names]
+    foreach iterm $links {
+      $iterm disconnect
+    }
+    utl::info FLW 960 "chain $chain: [llength $names] flops unlinked until placement"
+  }
+  close $order
+}
+
 # New chain ends are new ports, so the constraints are read again to time them.
 read_sdc $::env(FUNC_SDC)

@@ -111,3 +111,12 @@ export DECAP_SHARE = 0.06
 # Decap is inserted on its own before detailed routing, so fill takes plain fillers only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
+
+# ECO
+# The ECO repairs on parasitics extracted as sign-off extracts them. Rerouting the
+# touched nets moved the FIFO head paths of run lane_pair-r12 by up to 0.9 ns, so setup
+# keeps 0.15 ns and a second round follows. Clock pins are held 10 ps inside sign-off's
+# 150 ps at the typical corner.
+export ECO_SETUP_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.05
+export ECO_CLOCK_SLEW_PS = 140

@@ -36,7 +36,7 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef \
                          $(PAIR_ABSTRACT)/hstx_lane_pair.lef
 # The partition's routed and filled layout is merged into the top's GDS at the end of
 # the flow.
-PAIR_GDS ?= build/hstx_lane_pair/results/ihp-sg13g2/hstx_lane_pair/base/6_final_filled.gds
+PAIR_GDS ?= build/hstx_lane_pair/results/ihp-sg13g2/hstx_lane_pair/eco/6_final_filled.gds
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PAIR_GDS)
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
                          $(PAIR_ABSTRACT)/hstx_lane_pair_slow.lib
@@ -47,6 +47,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
                         $(PAIR_ABSTRACT)/hstx_lane_pair_fast.lib
+# The typical view serves the ECO, which holds the clock pin slew at that corner.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
+                       $(PAIR_ABSTRACT)/hstx_lane_pair_typ.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
@@ -75,6 +79,11 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan.tcl
 # One chain on fb_clk, one on axil_clk and three on lane_clk. The partitions' sixteen
 # chains pass through the top on ports of their own.
 export SCAN_CHAINS = 5
+# The top's chains span the strip, and linked by name they pulled registers across the
+# die in run top-r6 (the pass-through's second stage and the slice registers of all four
+# partitions, with nets up to 7.3 mm). They are linked again by placement.
+export SCAN_ORDER_BY_PLACEMENT = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_order.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
@@ -136,10 +145,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING
-# Global routing ended with one overflowing Metal3 edge above the west descriptor macro's
-# pins after 30 rounds. It gets more rounds and may end with an overflow, which detailed
-# routing then has to clear with no violation.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+# With the chains linked by name, global routing of run top-r6 took 31 rounds to end
+# without overflow. Linked by placement it took 16 (run top-e4) on the platform's layer
+# adjustments, while 0.3 on Metal2 and Metal3 (top-e3) and the 0.65 and 0.5 that serve
+# flat blocks (top-e2) still overflowed after 50 rounds. An overflow now stops the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/decap.tcl
 export DECAP_SHARE = 0.06
@@ -147,3 +157,12 @@ export DECAP_SHARE = 0.06
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
+
+# ECO
+# The ECO repairs on parasitics extracted as sign-off extracts them. Rerouting the
+# touched nets moved the FIFO head paths of run lane_pair-r12 by up to 0.9 ns, so setup
+# keeps 0.15 ns and a second round follows. Clock pins are held 10 ps inside sign-off's
+# 150 ps at the typical corner.
+export ECO_SETUP_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.05
+export ECO_CLOCK_SLEW_PS = 140

@@ -30,6 +30,27 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish
 
+# ECO
+# As for the partition: repair on the routed database with the kit's extraction, the
+# touched nets routed again, antennas repaired, rows filled, then the flow's final steps.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/hstx_top/eco
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco CORNERS="slow fast typ"
+
+.PHONY: top-eco
+top-eco: top-final
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
+	for round in 1 2; do \
+	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
+	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round || exit 1; \
+	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || exit 1; \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/eco_start.odb; \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_start.sdc; \
+	done
+	$(TOP_ECO) do-6_report do-gds
+
 top-fill:
-	$(PYTHON_EXE) scripts/fill_gds.py $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_filled.gds \
-	  hstx_top --report $(TOP_WORK)/reports/ihp-sg13g2/hstx_top/base/6_fill_density.txt
+	$(PYTHON_EXE) scripts/fill_gds.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final_filled.gds \
+	  hstx_top --report $(TOP_WORK)/reports/ihp-sg13g2/hstx_top/eco/6_fill_density.txt

@@ -1,0 +1,178 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# PARASITICS OF THE ROUTED DATABASE
+# Extraction rewrites the wires' order in the database, which the detailed router then
+# reads as diagonal wires (DRT-1010). The parasitics of the routed database are
+# therefore extracted in a session of their own (eco_extract.tcl) and read here.
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+read_corner_spefs eco_before
+
+# CELLS BEFORE THE ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# CLOCK LEAF SLEW
+# The tree is built and repaired at the slow and fast corners, while sign-off
+# bounds clock pin slew at the typical corner. Buffers whose sinks see more
+# than the bound there are sized up, one size at a time.
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes typ -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+set clock_slew_limit [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-3}]
+foreach round {1 2 3 4} {
+  set resized 0
+  set pins 0
+  set round_worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq ""} {
+          utl::error FLW 971 "no timing pin for [$iterm getName]"
+        }
+        set worst [expr {max($worst, [typical_slew $pin])}]
+        incr pins
+      }
+    }
+    set round_worst [expr {max($round_worst, $worst)}]
+    if {$driver eq "" || $worst <= $clock_slew_limit} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(sg13g2_buf_)(\d+)$} $master -> family size]} {
+      puts "ECO: clock net [$net getName] slew [format %.0f [expr {$worst * 1e3}]] ps, driver $master not sized"
+      continue
+    }
+    set bigger [dict get {1 2 2 4 4 8 8 16 16 16} $size]
+    if {$bigger == $size} {
+      puts "ECO: clock net [$net getName] slew [format %.0f [expr {$worst * 1e3}]] ps, driver $master is the largest"
+      continue
+    }
+    puts "ECO: clock net [$net getName] slew [format %.0f [expr {$worst * 1e3}]] ps, $master to $family$bigger"
+    replace_cell [$driver getName] $family$bigger
+    incr resized
+  }
+  puts "ECO: round $round, $pins clock pins, worst typical slew [format %.0f [expr {$round_worst * 1e3}]] ps, $resized drivers sized up"
+  if {$pins == 0} {
+    utl::error FLW 972 "no clock pin found"
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+
+# TIMING REPAIR
+remove_fillers
+global_route -start_incremental -congestion_report_file $reports/eco_congestion.rpt
+set_dont_use $::env(DONT_USE_CELLS)
+set design_margins {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend design_margins $option $::env($variable)
+  }
+}
+repair_design {*}$design_margins -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# LEGALIZATION
+# Cells the repair left alone are locked, so that only new and resized cells move
+# and the routes of their neighbours stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a cell that was added, moved or resized loses its wires, so that
+# the router connects it afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# DETAILED ROUTING
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+
+foreach round {1 2 3} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULT
+# The database is written ahead of the last extraction, which reorders its wires.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+extract_corner_spefs eco_after
+report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_after_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_after_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+puts "ECO FINISHED"
