@@ -294,16 +294,23 @@ the plan:
      - serious
      - The close comes after 16 cycles, and the documents call it normal
        during a resend.
-     - a bench test of a resend with a full buffer
-     - not run yet, no bench test reaches the close
+     - test=replay, 127-beat lines at full rate with packet 6 lost and the
+       host at the workload's delay, and a slow host with no loss that
+       must not close a packet
+     - passes (bench run test=replay). Packet 12 closes after 117 beats
+       with 512 words held, its length word about 17 cycles after video is
+       held, and the replay of packet 6 follows.
    * - R2
      - Two resend requests for the packet under way while it pauses for
        room: the second cannot be parked, so the host unit holds every
        acknowledgment until the packet ends.
      - minor
      - None beyond R1. The hold now lasts at most the 16-cycle wait.
-     - as R1
-     - not run yet
+     - test=replay, two resend requests for a packet paused for room with
+       six acknowledgments behind them
+     - passes (bench run test=replay). The packet closes, is replayed
+       twice, and the last acknowledgment is taken 33 cycles after the
+       requests.
    * - R3
      - The measured figures and the host's margin in the specification did
        not match the bench log.
@@ -323,7 +330,7 @@ Other results
    * - Check
      - Result
    * - bench, all twelve runs of ``tb/run_bench.sh``
-     - every run passes, about 4 s in all
+     - every run passes, about 9 s in all
    * - protocol models (``make model``)
      - host_link passes at 12,965,601 states in 138 s, tracker_pipeline at
        926,832 states in 118 s

@@ -605,7 +605,8 @@ its way free the room first. The length word of a closed packet has the end
 of line flag clear, and the rest of the line follows in the next packet
 without the start of line flag. Under full-rate video a resend therefore
 often closes the packet under way early, which costs the line one more
-packet's overhead. No bench run reaches the close yet.
+packet's overhead. Bench run test=replay closes a packet so, with the host
+losing one packet at the workload's acknowledgment delay.
 
 Free space is counted from the retire pointer alone::
 

@@ -15,6 +15,12 @@ module hstx_tb;
   // to the retirement) comes off.
   localparam int ACK_DELAY_LIMIT = 388 - 11 - 5;
   localparam real VIDEO_ACCEPT_MIN = 93.75;
+  localparam int BUFFER_WORDS = 512;
+  localparam int TRAILER_CYCLES = 11;        // last word's slot to its trailer on lane_tx
+  localparam int ROOM_WAIT_CYCLES = 16;      // room stall that closes a packet while a replay waits
+  // An acknowledgment may retire words this many cycles before a closed packet's length word is on the
+  // lanes and still be seen at the close (16 cycles of stall, the lane FIFO and the lane pipeline).
+  localparam int CLOSE_LOOKBACK = 80;
   localparam real FB_PERIOD = 10.0;
   localparam real DRIVE_DELAY = 1.0;         // inputs change this long after the rising edge
   localparam real SOURCE_LAG = 0.5;          // a push this much after the sources goes out at the next edge
@@ -372,7 +378,10 @@ module hstx_tb;
     logic [31:0] words [$];                  // lane-major, count words per lane
     logic [31:0] trailer [LANES];
     longint header_cycle;
+    longint last_beat_cycle;
+    longint length_cycle;
     longint trailer_cycle;
+    int longest_pause;                       // idle cycles between two of its words on the lanes
   endclass
 
   typedef struct packed {
@@ -427,6 +436,8 @@ module hstx_tb;
   int packet_message_positions [$];
   longint last_trailer_cycle = -1;
   longint data_word_cycle = -1;
+  longint previous_data_cycle = -1;
+  int packet_longest_pause = 0;
   longint message_word_cycle = -1;
   bit last_packet_replay = 1'b0;
   int last_packet_seq = -1;
@@ -450,6 +461,13 @@ module hstx_tb;
   int packets_seen = 0;
   int messages_inside = 0;
   int messages_before_trailer = 0;
+  int early_closes = 0;
+  int close_pending_seq = -1;                // closed early, so a replay must come next
+  int close_retired = -1;                    // retired through this packet before the close
+  longint close_trailer_cycle = -1;
+  longint last_close_pause = -1;             // video port held since this cycle at the last close
+  host_event_t ack_transfers [$];            // acknowledgments taken, in order, for the buffer account
+  int ack_floor = -1;
   longint video_disabled_cycle = -1;
   bit stream_capture = 1'b0;
   logic [35:0] captured_words [LANES][$];
@@ -468,6 +486,7 @@ module hstx_tb;
   longint video_transfers = 0;
   longint video_first_offer = -1;
   longint video_last_transfer = -1;
+  longint video_held_since = -1;             // first cycle of the current vid_tvalid without vid_tready
   bit video_measure = 1'b0;
 
   // Pulse source
@@ -484,6 +503,7 @@ module hstx_tb;
   int host_ack_delay_max = 100;
   int host_drop_percent = 0;
   bit host_resend_all = 1'b0;
+  int host_lose_seq = -1;                    // first transmission of this packet is lost
   int host_resend_delay_min = 8;
   int host_resend_delay_max = 40;
   bit host_received [int];
@@ -494,6 +514,7 @@ module hstx_tb;
   host_event_t host_resend_events [$];
   int stale_expected = 0;
   longint host_accept_cycle = -1;           // cycle of the last host message transfer
+  longint host_resend_cycle = -1;           // cycle of the last resend request transfer
 
   // Pass-through
   logic [143:0] fb_history [$];
@@ -539,6 +560,9 @@ module hstx_tb;
     host_acked = -1;
     host_ack_events.delete();
     host_resend_events.delete();
+    ack_transfers.delete();
+    ack_floor = -1;
+    close_pending_seq = -1;
     foreach (expected_messages[index])
       expected_messages[index].optional = 1'b1;
     video_disabled_cycle = -1;
@@ -661,6 +685,7 @@ module hstx_tb;
           fail("header inside a packet");
         packet_open = 1'b1;
         packet_header_cycle = cycle;
+        packet_longest_pause = 0;
         packet_message_positions.delete();
         for (int lane = 0; lane < LANES; lane++) begin
           packet_words[lane].delete();
@@ -670,6 +695,11 @@ module hstx_tb;
       WORD_DATA: begin
         if (!packet_open)
           fail("data word outside a packet");
+        previous_data_cycle = data_word_cycle;
+        if (previous_data_cycle < packet_header_cycle)
+          previous_data_cycle = packet_header_cycle;
+        if (cycle - previous_data_cycle - 1 > packet_longest_pause)
+          packet_longest_pause = int'(cycle - previous_data_cycle - 1);
         data_word_cycle = cycle;
         for (int lane = 0; lane < LANES; lane++)
           packet_words[lane].push_back(data[lane]);
@@ -750,6 +780,9 @@ module hstx_tb;
     count = packet_words[0].size();
     record.count = count;
     record.header_cycle = packet_header_cycle;
+    record.last_beat_cycle = previous_data_cycle;
+    record.length_cycle = data_word_cycle;
+    record.longest_pause = packet_longest_pause;
     record.trailer_cycle = cycle;
     if (count < 3)
       fail($sformatf("packet of %0d stored words", count));
@@ -778,6 +811,11 @@ module hstx_tb;
     seq = int'(header[31:16]);
     record.seq = seq;
     packets_seen++;
+    // The waiting replay is dropped at its start if an acknowledgment retired its packet around the close.
+    if (close_pending_seq >= 0 && !sent_packets.exists(seq) && retired_through(close_trailer_cycle) <= close_retired)
+      fail($sformatf("packet %0d closed early, but live packet %0d came next and not a replay", close_pending_seq,
+                     seq));
+    close_pending_seq = -1;
     if (sent_packets.exists(seq)) begin
       check_replay(record);
     end else if (seq == (next_live_seq & 16'hFFFF)) begin
@@ -842,7 +880,7 @@ module hstx_tb;
     end
     line_end = expected_beats[beats - 1].last;
     if (!line_end && beats != MAX_PKT_WORDS)
-      fail($sformatf("packet %0d ends inside its line after %0d beats", record.seq, beats));
+      check_early_close(record, beats);
     if (length != {15'h0, line_end, 16'(bytes)})
       fail($sformatf("packet %0d length word %h, expected %h", record.seq, length, {15'h0, line_end, 16'(bytes)}));
 
@@ -856,6 +894,50 @@ module hstx_tb;
     last_packet_replay = 1'b0;
     last_packet_seq = record.seq;
     host_on_live(record.seq);
+  endfunction
+
+  // EARLY CLOSE
+  // Highest packet retired by the acknowledgments taken up to a cycle
+  function automatic int retired_through(longint last_cycle);
+    int retired;
+    retired = ack_floor;
+    foreach (ack_transfers[index])
+      if (ack_transfers[index].due <= last_cycle && sent_packets.exists(ack_transfers[index].seq) &&
+          ack_transfers[index].seq > retired)
+        retired = ack_transfers[index].seq;
+    return retired;
+  endfunction
+
+  function automatic int words_held(longint last_cycle);
+    int retired;
+    int held;
+    retired = retired_through(last_cycle);
+    held = 0;
+    foreach (sent_packets[seq])
+      if (seq > retired)
+        held += sent_packets[seq].count;
+    return held;
+  endfunction
+
+  // A packet may end inside its line only when its next beat found the buffer full, so that its words and
+  // those of the unretired packets make BUFFER_WORDS, and only while a replay waits. That replay is then
+  // the next packet, unless an acknowledgment around the close retired its packet.
+  function automatic void check_early_close(packet_record record, int beats);
+    int held_before;
+    int held_after;
+    held_before = words_held(record.length_cycle - CLOSE_LOOKBACK);
+    held_after = words_held(record.length_cycle);
+    held_before += record.count;
+    held_after += record.count;
+    if (held_before < BUFFER_WORDS || held_after > BUFFER_WORDS)
+      fail($sformatf("packet %0d ends inside its line after %0d beats with %0s of %0d buffer words held",
+                     record.seq, beats, held_before == held_after ? $sformatf("%0d", held_after) :
+                     $sformatf("%0d to %0d", held_after, held_before), BUFFER_WORDS));
+    close_pending_seq = record.seq;
+    close_retired = retired_through(record.length_cycle - CLOSE_LOOKBACK);
+    close_trailer_cycle = record.trailer_cycle;
+    last_close_pause = video_held_since;
+    early_closes++;
   endfunction
 
   function automatic void check_replay(packet_record record);
@@ -949,7 +1031,7 @@ module hstx_tb;
     host_event_t entry;
     if (!host_auto)
       return;
-    if (host_resend_all || random_percent(host_drop_percent)) begin
+    if (host_resend_all || seq == host_lose_seq || random_percent(host_drop_percent)) begin
       host_missing[seq] = 1'b1;
       entry.due = cycle + random_range(host_resend_delay_min, host_resend_delay_max);
       entry.seq = seq;
@@ -994,6 +1076,19 @@ module hstx_tb;
     end
   endfunction
 
+  // Acknowledgments older than the look-back of an early close are folded into ack_floor.
+  function automatic void record_ack(int seq);
+    host_event_t entry;
+    while (ack_transfers.size() > 0 && ack_transfers[0].due < cycle - 4 * CLOSE_LOOKBACK) begin
+      if (sent_packets.exists(ack_transfers[0].seq) && ack_transfers[0].seq > ack_floor)
+        ack_floor = ack_transfers[0].seq;
+      void'(ack_transfers.pop_front());
+    end
+    entry.due = cycle;
+    entry.seq = seq;
+    ack_transfers.push_back(entry);
+  endfunction
+
   function automatic void host_transferred(host_entry_t entry);
     int seq;
     host_accept_cycle = cycle;
@@ -1004,6 +1099,10 @@ module hstx_tb;
     if (near_flush_end())
       fail("host message transferred at the uncertain end of the flush window");
     seq = int'(entry.message[15:0]);
+    if (entry.message[31:30] == 2'd0 && seq <= next_live_seq)
+      record_ack(seq);
+    if (entry.message[31:30] == 2'd1)
+      host_resend_cycle = cycle;
     if (entry.message[31:30] == 2'd0) begin
       foreach (expected_replays[index])
         if (!expected_replays[index].strict && expected_replays[index].seq <= seq)
@@ -1038,6 +1137,12 @@ module hstx_tb;
     video_fire = vid_tvalid && vid_tready;
     message_fire = io_msg_valid && io_msg_ready;
     host_fire = host_msg_valid && host_msg_ready;
+    if (vid_tvalid && !vid_tready && !lane_down) begin
+      if (video_held_since < 0)
+        video_held_since = cycle;
+    end else begin
+      video_held_since = -1;
+    end
 
     if (!lane_rst_n && cycle > 2 && (vid_tready || io_msg_ready || host_msg_ready))
       fail($sformatf("ready high in lane reset (video %b, message %b, host %b)", vid_tready, io_msg_ready,
@@ -1620,6 +1725,8 @@ module hstx_tb;
           fail($sformatf("%0d requested replays never came", pending_replays()));
       end
       wait_cycles(60);
+      if (close_pending_seq >= 0)
+        fail($sformatf("packet %0d closed early and no replay followed", close_pending_seq));
       expect_register(REG_SEQ, {16'(next_live_seq), 16'(next_live_seq)}, "SEQ after the last acknowledgment");
       expect_register(REG_STATUS, 32'h00000001, "STATUS at rest");
       expect_register(REG_PACKETS, 32'(bench_packets), "PACKETS");
@@ -1631,6 +1738,10 @@ module hstx_tb;
         figure("pulse_latency_cycles", worst_message_latency);
       note($sformatf("%0d live packets, %0d replays, %0d messages, %0d beats", live_seen, replays_seen,
                      messages_checked, video_transfers));
+      if (close_pending_seq >= 0)
+        fail($sformatf("packet %0d closed early and no replay followed", close_pending_seq));
+      if (early_closes > 0)
+        note($sformatf("%0d packets closed early for a waiting replay", early_closes));
       if (!bench_finished) begin
         bench_finished = 1'b1;
         $display("BENCH PASS");

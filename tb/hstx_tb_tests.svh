@@ -321,6 +321,158 @@
       expect_register(REG_SEQ, 32'h00020003, "SEQ after packet 2");
       send_host(ack_message(2));
       drain_and_check(2000);
+
+      replay_closes_packet();
+    endtask
+
+    // CLOSE FOR A WAITING REPLAY
+    // Full-rate 127-beat lines with a host too slow for the buffer, with a silent host and two resend
+    // requests for the paused packet, and with the host at the workload's delay and one packet lost.
+    static task automatic replay_closes_packet();
+      int lost;
+      int closed;
+      int base;
+      int replays_before;
+      int closes_before;
+      int pause;
+      int held;
+      longint waiting;
+      longint close_slot;
+      longint start;
+      packet_record record;
+      packet_record next;
+      lane_reset(4);
+      wait_flush();
+
+      // Long pauses for room with no replay waiting never close a packet
+      closes_before = early_closes;
+      host_ack_delay_min = 2 * ACK_DELAY_LIMIT;
+      host_ack_delay_max = 2 * ACK_DELAY_LIMIT;
+      host_start();
+      base = next_live_seq;
+      for (int line = 0; line < 8; line++)
+        queue_line(127, 32, line == 0);
+      wait_video_done(8000);
+      pause = 0;
+      for (int seq = base; seq < next_live_seq; seq++)
+        if (sent_packets[seq].longest_pause > pause)
+          pause = sent_packets[seq].longest_pause;
+      note($sformatf("slow host: longest pause for room inside a packet %0d cycles", pause));
+      if (pause < 4 * ROOM_WAIT_CYCLES)
+        fail($sformatf("slow host: packets paused for at most %0d cycles, the buffer never filled", pause));
+      if (early_closes != closes_before)
+        fail("slow host: a packet was closed with no replay waiting");
+      drain_and_check(6000);
+      host_auto = 1'b0;
+
+      // Two resend requests for the packet paused for room, with acknowledgments behind them
+      lane_reset(4);
+      wait_flush();
+      closes_before = early_closes;
+      for (int line = 0; line < 4; line++)
+        queue_line(127, 32, line == 0);
+      start = cycle;
+      while (!packet_open || video_held_since < 0 || cycle - data_word_cycle < 2 * ROOM_WAIT_CYCLES) begin
+        drive_edge();
+        if (cycle - start > 2000)
+          fail("no packet paused for room with the host silent");
+      end
+      closed = int'(packet_words[0][0][31:16]);
+      base = replays_seen;
+      expect_replay(closed, 1'b1);
+      expect_replay(closed, 1'b1);
+      host_push(resend_message(closed), 1'b0);
+      host_push(resend_message(closed), 1'b0);
+      for (int seq = 0; seq < 6; seq++)
+        host_push(ack_message(seq), 1'b0);
+
+      // The second request holds the host unit until the packet ends, so the last acknowledgment waits at
+      // the port behind a full queue. The bound allows the wait and the table reads of four acknowledgments.
+      start = cycle;
+      wait_host_idle(2000);
+      note($sformatf("resend requests of paused packet %0d, last acknowledgment taken %0d cycles later", closed,
+                     host_accept_cycle - start));
+      if (host_accept_cycle - start < ROOM_WAIT_CYCLES || host_accept_cycle - start > 4 * ROOM_WAIT_CYCLES)
+        fail($sformatf("acknowledgment behind two resend requests held %0d cycles", host_accept_cycle - start));
+      wait_replays(base + 2, 600);
+      if (early_closes != closes_before + 1 || sent_packets[closed].count - 2 >= MAX_PKT_WORDS)
+        fail($sformatf("packet %0d was not closed for its own replay", closed));
+      wait_video_done(2000);
+      send_host(ack_message(next_live_seq - 1));
+      drain_and_check(2000);
+      expect_register(REG_REPLAYS, 2, "REPLAYS after two resend requests of a paused packet");
+      expect_register(REG_RESEND_DROPS, 0, "RESEND_DROPS after two resend requests of a paused packet");
+      expect_register(REG_ACK_DROPS, 0, "ACK_DROPS after two resend requests of a paused packet");
+
+      // One packet lost while the buffer is nearly full
+      lane_reset(4);
+      wait_flush();
+      lost = 6;
+      void'($value$plusargs("lost_packet=%d", lost));
+      host_ack_delay_min = ACK_DELAY_LIMIT;
+      host_ack_delay_max = ACK_DELAY_LIMIT;
+      host_resend_delay_min = ACK_DELAY_LIMIT;
+      host_resend_delay_max = ACK_DELAY_LIMIT;
+      host_lose_seq = lost;
+      host_start();
+      replays_before = replays_seen;
+      closes_before = early_closes;
+      for (int line = 0; line < 12; line++)
+        queue_line(127, 32, line == 0);
+      start = cycle;
+      while (early_closes == closes_before) begin
+        drive_edge();
+        if (cycle - start > 6000)
+          fail($sformatf("no packet closed early with packet %0d lost", lost));
+      end
+      closed = next_live_seq - 1;
+      record = sent_packets[closed];
+      held = words_held(record.length_cycle);
+      note($sformatf("packet %0d closed after %0d beats, packets %0d to %0d hold %0d of %0d buffer words", closed,
+                     record.count - 2, lost, closed, held, BUFFER_WORDS));
+
+      // The close comes ROOM_WAIT_CYCLES after the video port is held with the resend request taken.
+      // The length word's slot is taken as TRAILER_CYCLES before the trailer, and the tracker adds up
+      // to 6 cycles when the request comes after the port is held.
+      waiting = last_close_pause > host_resend_cycle ? last_close_pause : host_resend_cycle;
+      close_slot = record.trailer_cycle - TRAILER_CYCLES;
+      note($sformatf("video held from cycle %0d, resend request in %0d, trailer in %0d", last_close_pause,
+                     host_resend_cycle, record.trailer_cycle));
+      note($sformatf("length word issued %0d cycles after the pause with the replay waiting", close_slot - waiting));
+      note($sformatf("%0d idle cycles between the last beat and the length word on the lanes",
+                     record.length_cycle - record.last_beat_cycle - 1));
+      if (last_close_pause < 0 || close_slot - waiting < ROOM_WAIT_CYCLES ||
+          close_slot - waiting > ROOM_WAIT_CYCLES + 6)
+        fail($sformatf("packet %0d closed %0d cycles after the pause with a replay waiting", closed,
+                       close_slot - waiting));
+
+      // The replay comes next, then the rest of the line
+      wait_replays(replays_before + 1, 400);
+      note($sformatf("replay of %0d header %0d cycles after the trailer of packet %0d", last_packet_seq,
+                     last_replay_header_cycle - record.trailer_cycle, closed));
+      if (last_packet_seq != lost || last_replay_header_cycle - record.trailer_cycle > 8)
+        fail($sformatf("replay of %0d came %0d cycles after the closed packet", last_packet_seq,
+                       last_replay_header_cycle - record.trailer_cycle));
+      wait_live(live_seen + 1, 2000);
+      next = sent_packets[closed + 1];
+      note($sformatf("packet %0d carries the last %0d beats of the line, header %0d cycles after the replay",
+                     closed + 1, next.count - 2, next.header_cycle - last_replay_trailer_cycle));
+      if (next.words[0][15:8] != 8'h00 || next.words[next.count - 1][16] != 1'b1 ||
+          record.count + next.count - 4 != 127)
+        fail($sformatf("packet %0d does not finish the line of packet %0d", closed + 1, closed));
+      wait_video_done(4000);
+      expect_register(REG_REPLAYS, 1, "REPLAYS after the close");
+      expect_register(REG_PACKETS, 32'(next_live_seq), "PACKETS after the close");
+      expect_register(REG_RESEND_DROPS, 0, "RESEND_DROPS after the close");
+      expect_register(REG_ACK_DROPS, 0, "ACK_DROPS after the close");
+      drain_and_check(6000);
+      if (early_closes != closes_before + 1)
+        fail($sformatf("%0d packets closed early with packet %0d lost, expected 1", early_closes - closes_before,
+                       lost));
+      host_auto = 1'b0;
+      host_lose_seq = -1;
+      host_resend_delay_min = 8;
+      host_resend_delay_max = 40;
     endtask
 
     // PULSE

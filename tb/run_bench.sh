@@ -5,6 +5,16 @@ cd "$(dirname "$0")/.."
 
 BUILD=build/tb
 JOBS=2
+
+# A patch given with --rtl-patch is applied to a copy of the RTL in a build folder of its own, to see a
+# check fail on a broken design.
+RTL_PATCH=""
+if [[ ${1:-} == --rtl-patch ]]; then
+  RTL_PATCH=$(realpath "$2")
+  BUILD=build/tb_patched
+  shift 2
+fi
+
 PERIOD=7.272
 TESTS=(
   "+test=workload"
@@ -40,6 +50,16 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("designs/hstx_top.json"))["files"]))')
 if [[ " ${RTL[*]} " != *" rtl/hstx_pkg.sv "* ]]; then
   RTL=(rtl/hstx_pkg.sv "${RTL[@]}")
+fi
+if [[ -n $RTL_PATCH ]]; then
+  rm -rf "$BUILD/src"
+  mkdir -p "$BUILD/src"
+  cp --parents "${RTL[@]}" "$BUILD/src"
+  if ! patch -s -p1 -d "$BUILD/src" < "$RTL_PATCH"; then
+    echo "patch $RTL_PATCH does not apply"
+    exit 1
+  fi
+  RTL=("${RTL[@]/#/$BUILD/src/}")
 fi
 
 verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module hstx_tb -j "$JOBS" \
