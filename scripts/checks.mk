@@ -60,13 +60,46 @@ NETSIM_FINAL = $(NETSIM)/final
 xcheck-final:
 	bash scripts/xcheck.sh $(LANE_PAIR_FINAL) $(TOP_FINAL) $(NETSIM_FINAL)
 
-scan-shift-final:
+# DELAYS OF THE FINAL NETLISTS
+# Behind the routed clock trees a zero-delay run loses bits, so the final netlists run
+# with delays. Each level's netlist is written again from its routed database together
+# with an SDF file on the sign-off parasitics of one corner, so that both name the same
+# instances. Nothing is built from here, so a missing database or SPEF fails.
+SDF_CORNER ?= slow_1p08V_125C
+SDF_WORK = build/sdf/$(SDF_CORNER)
+LANE_PAIR_SPEF = build/signoff/hstx_lane_pair/parasitics/$(SDF_CORNER).spef
+TOP_SPEF = build/signoff/hstx_top/parasitics/$(SDF_CORNER).spef
+LANE_PAIR_SDF = $(SDF_WORK)/hstx_lane_pair.sdf
+TOP_SDF = $(SDF_WORK)/hstx_top.sdf
+LANE_PAIR_SDF_NETLIST = $(SDF_WORK)/hstx_lane_pair.v
+TOP_SDF_NETLIST = $(SDF_WORK)/hstx_top.v
+
+$(LANE_PAIR_SDF): $(LANE_PAIR_ECO_RESULTS)/6_final.odb $(LANE_PAIR_SPEF) scripts/write_sdf.tcl
+	mkdir -p $(SDF_WORK)
+	SDF_ODB=$< SDF_SPEF=$(LANE_PAIR_SPEF) SDF_CORNER=$(SDF_CORNER) SDF_FILE=$@ SDF_NETLIST=$(LANE_PAIR_SDF_NETLIST) \
+	  openroad -no_init -no_splash -exit scripts/write_sdf.tcl > $(SDF_WORK)/hstx_lane_pair.log 2>&1 || \
+	  { tail -5 $(SDF_WORK)/hstx_lane_pair.log; rm -f $@; exit 1; }
+	grep "^write_sdf:" $(SDF_WORK)/hstx_lane_pair.log
+
+$(TOP_SDF): $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SPEF) scripts/write_sdf.tcl
+	mkdir -p $(SDF_WORK)
+	SDF_ODB=$< SDF_SPEF=$(TOP_SPEF) SDF_CORNER=$(SDF_CORNER) SDF_FILE=$@ SDF_NETLIST=$(TOP_SDF_NETLIST) \
+	  openroad -no_init -no_splash -exit scripts/write_sdf.tcl > $(SDF_WORK)/hstx_top.log 2>&1 || \
+	  { tail -5 $(SDF_WORK)/hstx_top.log; rm -f $@; exit 1; }
+	grep "^write_sdf:" $(SDF_WORK)/hstx_top.log
+
+.PHONY: sdf-final sdf-cases
+
+sdf-final: $(LANE_PAIR_SDF) $(TOP_SDF)
+
+scan-shift-final: sdf-final
 	status=0; \
-	$(PYTHON) scripts/scan_shift.py --level pair --netlist $(LANE_PAIR_FINAL) \
-	  --report $(LANE_PAIR_REPORTS)/2_scan_chains.txt --work $(NETSIM_FINAL) || status=1; \
-	$(PYTHON) scripts/scan_shift.py --level top --netlist $(TOP_FINAL) --pair-netlist $(LANE_PAIR_FINAL) \
+	$(PYTHON) scripts/scan_shift.py --level pair --netlist $(LANE_PAIR_SDF_NETLIST) --sdf $(LANE_PAIR_SDF) \
+	  --report $(LANE_PAIR_REPORTS)/2_scan_chains.txt --work $(NETSIM_FINAL)/$(SDF_CORNER) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --level top --netlist $(TOP_SDF_NETLIST) --sdf $(TOP_SDF) \
+	  --pair-netlist $(LANE_PAIR_SDF_NETLIST) --pair-sdf $(LANE_PAIR_SDF) \
 	  --report $(TOP_REPORTS)/2_scan_chains.txt --pair-report $(LANE_PAIR_REPORTS)/2_scan_chains.txt \
-	  --work $(NETSIM_FINAL) || status=1; \
+	  --work $(NETSIM_FINAL)/$(SDF_CORNER) || status=1; \
 	exit $$status
 
 # BAD INPUTS
@@ -88,17 +121,42 @@ scan-shift-cases: $(TOP_NETLIST)
 	@echo "scan-shift-cases: both stand-ins fail as expected"
 
 # MBIST SIMULATION
-# March C- over all 18 macros of the final netlists at speed, once with good macros and
-# once for each stuck read data bit in tests/cases/mbist_*.txt. The target does not build
-# the netlists: a missing one fails the check.
-LANE_PAIR_FINAL_NETLIST = $(LANE_PAIR_ECO_RESULTS)/6_final.v
-TOP_FINAL_NETLIST = $(TOP_ECO_RESULTS)/6_final.v
+# March C- over all 18 macros of the final netlists at speed with the delays above, once
+# with good macros and once for each stuck read data bit in tests/cases/mbist_*.txt.
 MBIST_SIM = build/mbist_sim
 
 .PHONY: mbist-netlist
 
-mbist-netlist:
-	bash scripts/mbist_sim.sh $(LANE_PAIR_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(MBIST_SIM)
+mbist-netlist: sdf-final
+	bash scripts/mbist_sim.sh $(LANE_PAIR_SDF_NETLIST) $(TOP_SDF_NETLIST) $(MBIST_SIM)/$(SDF_CORNER) \
+	  $(LANE_PAIR_SDF) $(TOP_SDF)
+
+# BAD INPUTS WITH DELAYS
+# The partition stand-in runs with SDF files of its own. With delays its unshifted flop
+# still breaks chain 2, with zero delays its outputs move at the clock edge, and a file
+# that names a missing instance is refused. The MBIST run must refuse that file as well.
+SDF_CASES = $(SDF_WORK)/cases
+
+sdf-cases: sdf-final
+	mkdir -p $(SDF_CASES)
+	! $(PYTHON) scripts/scan_shift.py --level pair --netlist tests/cases/scan_pair_unshifted.v \
+	  --report tests/cases/scan_pair_unshifted_chains.txt --sdf tests/cases/scan_pair_unshifted.sdf \
+	  --work $(SDF_CASES)/unshifted > $(SDF_CASES)/unshifted.log
+	grep -qx "scan_shift: pair chain outputs follow the clock by 0.410 to 0.410 ns" $(SDF_CASES)/unshifted.log
+	grep -qx "scan_shift: pair chain 2 length 3 compared 72 mismatches 36 FAIL" $(SDF_CASES)/unshifted.log
+	! $(PYTHON) scripts/scan_shift.py --level pair --netlist tests/cases/scan_pair_unshifted.v \
+	  --report tests/cases/scan_pair_unshifted_chains.txt --sdf tests/cases/scan_pair_zero_delay.sdf \
+	  --work $(SDF_CASES)/zero > $(SDF_CASES)/zero.log
+	grep -qx "scan_shift: pair 3 of 3 chain outputs change with the clock edge, so the delays did not act" \
+	  $(SDF_CASES)/zero.log
+	! $(PYTHON) scripts/scan_shift.py --level pair --netlist tests/cases/scan_pair_unshifted.v \
+	  --report tests/cases/scan_pair_unshifted_chains.txt --sdf tests/cases/sdf_unknown_instance.sdf \
+	  --work $(SDF_CASES)/unknown > $(SDF_CASES)/unknown.log
+	grep -q "^scan_shift: SDF ERROR: .* Unable to find no_such_buffer " $(SDF_CASES)/unknown.log
+	! bash scripts/mbist_sim.sh $(LANE_PAIR_SDF_NETLIST) $(TOP_SDF_NETLIST) $(SDF_CASES)/mbist \
+	  tests/cases/sdf_unknown_instance.sdf tests/cases/sdf_unknown_instance.sdf > $(SDF_CASES)/mbist.log
+	grep -qx "mbist_sim: good SDF annotation failed" $(SDF_CASES)/mbist.log
+	@echo "sdf-cases: every bad input fails as expected"
 
 # FLAT TIMING
 # The top with its four partition copies, timed as one netlist on the sign-off outputs of

@@ -137,6 +137,41 @@ def report_lengths(path, chains):
     return [lengths[index] for index in range(chains)]
 
 
+def check_annotation(level, delays, log):
+    """Fail unless Icarus found every entry of the SDF files."""
+    cells = []
+    for _, path, copies in delays:
+        count = len(re.findall(r"^\s*\(INSTANCE \S", open(path).read(), re.M))
+        if count == 0:
+            fail(f"{path} holds no cell")
+        cells.append(f"{count} cells of {os.path.basename(path)}" + (f" on {copies} copies" if copies > 1 else ""))
+    messages = [line for line in log.splitlines() if line.startswith("SDF ")]
+    errors = [line for line in messages if line.startswith("SDF ERROR")]
+    conditions = [line for line in messages if line.endswith("COND not supported.")]
+    others = [line for line in messages if line not in errors and line not in conditions]
+    print(f"scan_shift: {level} annotated {' and '.join(cells)}, {len(errors)} errors,"
+          f" {len(conditions)} conditional arcs left to their unconditional ones")
+    for line in (errors + others)[:10]:
+        print(f"scan_shift: {line}")
+    if errors or others:
+        fail(f"{level} SDF annotation has {len(errors)} errors and {len(others)} other messages")
+
+
+def check_delays(level, lines, chains):
+    """Fail if a chain output changes at its clock edge, as it does when no delay acts.
+
+    A chain whose output never moves is left to the pattern compare."""
+    found = [re.search(r" output delay (\S+) ns over (\d+) changes$", line) for line in lines]
+    found = [(float(match.group(1)), int(match.group(2))) for match in found if match]
+    moved = [delay for delay, changes in found if changes > 0]
+    if len(found) != chains or not moved:
+        fail(f"{level} {len(found)} output delays reported for {chains} chains, {len(moved)} outputs moved")
+    prompt = sum(1 for delay in moved if delay <= 0.0)
+    if prompt:
+        fail(f"{level} {prompt} of {len(moved)} chain outputs change with the clock edge, so the delays did not act")
+    print(f"scan_shift: {level} chain outputs follow the clock by {min(moved):.3f} to {max(moved):.3f} ns")
+
+
 def module_names(path):
     return set(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
 
@@ -148,6 +183,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--pair-netlist", help="partition netlist, for the top")
     parser.add_argument("--pair-report", default=PARTITION_REPORT, help="partition chain report, for the top")
+    parser.add_argument("--sdf", help="SDF of the netlist, for a run with delays")
+    parser.add_argument("--pair-sdf", help="partition SDF, for a run of the top with delays")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     level = LEVELS[args.level]
@@ -164,7 +201,16 @@ def main():
             fail(f"the {args.level} level needs --pair-netlist")
         sources.append(args.pair_netlist)
         reports.append(args.pair_report)
-    for path in sources + reports + models:
+    # The partition's file goes on every copy in the top, and the top's on the top.
+    delays = []
+    if args.sdf or args.pair_sdf:
+        if level["partitions"] and not (args.sdf and args.pair_sdf):
+            fail(f"a run of the {args.level} level with delays needs --sdf and --pair-sdf")
+        if level["partitions"]:
+            delays = [("TOP_SDF", args.sdf, 1), ("PAIR_SDF", args.pair_sdf, level["partitions"])]
+        else:
+            delays = [("PAIR_SDF", args.sdf, 1)]
+    for path in sources + reports + models + [path for _, path, _ in delays]:
         if not path or not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"missing {path}")
 
@@ -235,7 +281,14 @@ def main():
     bench = f"tests/scan_shift/{args.level}_shift_tb.v"
     image = os.path.join(args.work, f"scan_shift_{args.level}.vvp")
     own = level["chains"]
-    command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-s", f"{args.level}_shift_tb", "-o", image]
+    # With delays the SRAM models keep their specify blocks, which carry the read arcs
+    # that the SDF files annotate, and FUNCTIONAL is left undefined.
+    if delays:
+        command = ["iverilog", "-g2005", "-gspecify", "-ginterconnect"]
+        command += [f'-D{define}="{path}"' for define, path, _ in delays]
+    else:
+        command = ["iverilog", "-g2005", "-DFUNCTIONAL"]
+    command += ["-s", f"{args.level}_shift_tb", "-o", image]
     command.append(f"-P{args.level}_shift_tb.INVERT={own}'b" +
                    "".join("1" if bit else "0" for bit in reversed(inverts[:own])))
     command += [f"-P{args.level}_shift_tb.LENGTH_{index}={length}" for index, length in enumerate(lengths)]
@@ -247,11 +300,13 @@ def main():
     command += [bench, "tests/scan_shift/scan_chain_checker.v"] + sources + models
     compiled = subprocess.run(command, capture_output=True, text=True)
     if compiled.returncode != 0:
-        errors = [line for line in compiled.stderr.splitlines() if "sorry: ifnone" not in line]
+        errors = [line for line in compiled.stderr.splitlines()
+                  if "sorry: ifnone" not in line and "Timing checks are not supported" not in line]
         print("\n".join(errors[:20]))
         fail(f"{args.level} bench does not compile")
     try:
-        run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=1800)
+        run = subprocess.run(["vvp", "-n", image] + (["-sdf-warn"] if delays else []), capture_output=True,
+                             text=True, timeout=1800)
     except subprocess.TimeoutExpired:
         fail(f"{args.level} simulation timed out")
     with open(os.path.join(args.work, f"scan_shift_{args.level}.log"), "w") as log:
@@ -262,6 +317,9 @@ def main():
     results = [line for line in lines if " length " in line]
     if run.returncode != 0 or "SCAN done" not in lines or len(results) != len(chains):
         fail(f"{args.level} simulation did not finish")
+    if delays:
+        check_annotation(args.level, delays, run.stdout + run.stderr)
+        check_delays(args.level, lines, len(chains))
     if any(not line.endswith(" PASS") for line in results):
         fail(f"{args.level} chain mismatch")
     if problems:

@@ -12,6 +12,15 @@ set reports $::env(REPORTS_DIR)
 source [file join [file dirname [info script]] eco_parasitics.tcl]
 read_corner_spefs eco_before
 
+# With several corners loaded, a divided clock takes the slow corner's latency up to
+# its divider at the fast corner too, and hold towards it reads far worse than it is
+# (run top-r7: s_axil_rdata[1] at -1.59 ns with both corners, +0.25 ns with the fast
+# corner alone). Hold towards the clocks named here is left to sign-off, which reads
+# one corner at a time.
+foreach clock [env_var_or_empty ECO_HOLD_UNREAD_CLOCKS] {
+  set_false_path -hold -to [get_clocks $clock]
+}
+
 # CELLS BEFORE THE ECO
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -20,8 +29,8 @@ foreach inst [$block getInsts] {
 
 # CLOCK LEAF SLEW
 # The tree is built and repaired at the slow and fast corners, while sign-off
-# bounds clock pin slew at the typical corner. Buffers whose sinks see more
-# than the bound there are sized up, one size at a time.
+# bounds clock pin slew at the typical corner. Buffers whose register and
+# macro clock pins see more than the bound there are sized up, one size at a time.
 proc typical_slew {pin} {
   sta::redirect_string_begin
   report_slews -scenes typ -digits 4 $pin
@@ -47,7 +56,7 @@ foreach round {1 2 3 4} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
         set driver [$iterm getInst]
-      } else {
+      } elseif {[string match *CLK [[$iterm getMTerm] getName]]} {
         set pin [sta::find_pin [$iterm getName]]
         if {$pin eq ""} {
           utl::error FLW 971 "no timing pin for [$iterm getName]"
@@ -142,7 +151,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTING
-set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/eco_route_drc_$::env(ECO_ROUND).rpt -verbose 1]
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
 }
@@ -158,7 +167,7 @@ foreach round {1 2 3} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/eco_antennas.log
+check_antennas -report_file $reports/eco_antennas_$::env(ECO_ROUND).log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -171,8 +180,8 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 extract_corner_spefs eco_after
-report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_after_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_after_hold.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_after_setup_$::env(ECO_ROUND).rpt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_after_hold_$::env(ECO_ROUND).rpt
 report_worst_slack -max
 report_worst_slack -min
 puts "ECO FINISHED"

@@ -5,8 +5,8 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_parasitics.tcl]
 extract_corner_spefs eco_before
 
-report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/eco_before_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $::env(REPORTS_DIR)/eco_before_hold.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/eco_before_setup_$::env(ECO_ROUND).rpt
+report_checks -path_delay min -group_path_count 10 -format end > $::env(REPORTS_DIR)/eco_before_hold_$::env(ECO_ROUND).rpt
 report_worst_slack -max
 report_worst_slack -min
 puts "EXTRACTION FINISHED"

@@ -44,8 +44,8 @@ lane_pair-eco: lane_pair-final
 	cp $(LANE_PAIR_RESULTS)/6_final.sdc $(LANE_PAIR_ECO_RESULTS)/eco_start.sdc
 	for round in 1 2; do \
 	  rm -f $(LANE_PAIR_ECO_RESULTS)/6_1_fill.odb; \
-	  $(LANE_PAIR_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round || exit 1; \
-	  $(LANE_PAIR_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  $(LANE_PAIR_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round ECO_ROUND=$$round || exit 1; \
+	  $(LANE_PAIR_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round || exit 1; \
 	  test -f $(LANE_PAIR_ECO_RESULTS)/6_1_fill.odb || exit 1; \
 	  cp $(LANE_PAIR_ECO_RESULTS)/6_1_fill.odb $(LANE_PAIR_ECO_RESULTS)/eco_start.odb; \
 	  cp $(LANE_PAIR_ECO_RESULTS)/6_1_fill.sdc $(LANE_PAIR_ECO_RESULTS)/eco_start.sdc; \

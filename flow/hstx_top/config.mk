@@ -166,3 +166,5 @@ export USE_FILL = 1
 export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_SLEW_PS = 140
+# Hold towards the divided AXI clock is left to sign-off in the ECO (see eco.tcl).
+export ECO_HOLD_UNREAD_CLOCKS = axil_clk

@@ -43,8 +43,8 @@ top-eco: top-final
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
 	for round in 1 2; do \
 	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
-	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round || exit 1; \
-	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round ECO_ROUND=$$round || exit 1; \
+	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round || exit 1; \
 	  test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || exit 1; \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/eco_start.odb; \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_start.sdc; \

@@ -2,9 +2,13 @@
 `timescale 1ns/1ps
 
 // MACRO PATHS
+// The netlists written with an SDF file have no dots in their instance names.
 `ifdef TOP_RTL
 `define TABLE_LOW dut.u_tracker.u_table_low.u_macro
 `define TABLE_HIGH dut.u_tracker.u_table_high.u_macro
+`elsif TOP_SDF
+`define TABLE_LOW dut.u_tracker_u_table_low_u_macro
+`define TABLE_HIGH dut.u_tracker_u_table_high_u_macro
 `else
 `define TABLE_LOW dut.\u_tracker.u_table_low.u_macro
 `define TABLE_HIGH dut.\u_tracker.u_table_high.u_macro
@@ -15,6 +19,11 @@
 `define LANE_A_BANK_1 u_lane_a.u_resend_buf.u_sram_1.u_macro
 `define LANE_B_BANK_0 u_lane_b.u_resend_buf.u_sram_0.u_macro
 `define LANE_B_BANK_1 u_lane_b.u_resend_buf.u_sram_1.u_macro
+`elsif PAIR_SDF
+`define LANE_A_BANK_0 u_lane_a_u_resend_buf_u_sram_0_u_macro
+`define LANE_A_BANK_1 u_lane_a_u_resend_buf_u_sram_1_u_macro
+`define LANE_B_BANK_0 u_lane_b_u_resend_buf_u_sram_0_u_macro
+`define LANE_B_BANK_1 u_lane_b_u_resend_buf_u_sram_1_u_macro
 `else
 `define LANE_A_BANK_0 \u_lane_a.u_resend_buf.u_sram_0.u_macro
 `define LANE_A_BANK_1 \u_lane_a.u_resend_buf.u_sram_1.u_macro
@@ -27,18 +36,19 @@
 // macro's read data pin to the output register of the kit's functional model with one
 // bit replaced, as Icarus cannot force a bit select of a port. The forced value is a net
 // of its own, because Icarus does not follow a hierarchical reference in the expression
-// of a force.
+// of a force. In a run with delays that net lags the register by READ_DELAY, in place of
+// the read arc that the force overrides.
 
 // 1P macro: BIST writes and reads on port A.
 `define MACRO_1P(index, name, path) \
-  mbist_macro_monitor #(.INDEX(index), .NAME(name), .WIDTH(48)) m_``index ( \
+  mbist_macro_monitor #(.INDEX(index), .NAME(name), .WIDTH(48), .SAMPLE_RISE(SAMPLE_RISE)) m_``index ( \
     .write_clk(path .A_BIST_CLK), .write_bist(path .A_BIST_EN), .write_men(path .A_BIST_MEN), \
     .write_wen(path .A_BIST_WEN), .write_addr(path .A_BIST_ADDR), .write_din(path .A_BIST_DIN), \
     .read_clk(path .A_BIST_CLK), .read_bist(path .A_BIST_EN), .read_men(path .A_BIST_MEN), \
     .read_ren(path .A_BIST_REN), .read_wen(path .A_BIST_WEN), .read_addr(path .A_BIST_ADDR), \
     .read_dout(path .A_DOUT), \
     .report_index(report_index), .exercised(exercised[index])); \
-  wire [47:0] fault_data_``index = path .i_SRAM_1P_behavioral_bm_bist.dr_r & ~fault_mask[47:0] | \
+  wire [47:0] #(READ_DELAY) fault_data_``index = path .i_SRAM_1P_behavioral_bm_bist.dr_r & ~fault_mask[47:0] | \
                               {48{fault_value}} & fault_mask[47:0]; \
   initial begin \
     @(apply_fault); \
@@ -52,14 +62,14 @@
 
 // 2P macro: BIST writes on port A, reads on port B.
 `define MACRO_2P(index, name, path) \
-  mbist_macro_monitor #(.INDEX(index), .NAME(name), .WIDTH(32)) m_``index ( \
+  mbist_macro_monitor #(.INDEX(index), .NAME(name), .WIDTH(32), .SAMPLE_RISE(SAMPLE_RISE)) m_``index ( \
     .write_clk(path .A_BIST_CLK), .write_bist(path .A_BIST_EN), .write_men(path .A_BIST_MEN), \
     .write_wen(path .A_BIST_WEN), .write_addr(path .A_BIST_ADDR), .write_din(path .A_BIST_DIN), \
     .read_clk(path .B_BIST_CLK), .read_bist(path .B_BIST_EN), .read_men(path .B_BIST_MEN), \
     .read_ren(path .B_BIST_REN), .read_wen(path .B_BIST_WEN), .read_addr(path .B_BIST_ADDR), \
     .read_dout(path .B_DOUT), \
     .report_index(report_index), .exercised(exercised[index])); \
-  wire [31:0] fault_data_``index = path .i_SRAM_2P_behavioral_bm_bist.dr_b_r & ~fault_mask[31:0] | \
+  wire [31:0] #(READ_DELAY) fault_data_``index = path .i_SRAM_2P_behavioral_bm_bist.dr_b_r & ~fault_mask[31:0] | \
                               {32{fault_value}} & fault_mask[31:0]; \
   initial begin \
     @(apply_fault); \
@@ -82,6 +92,13 @@ module top_mbist_tb;
   parameter integer HOLD_CYCLES = 20;       // mbist_start held after mbist_done
   parameter integer DONE_FALL_CYCLES = 4;   // mbist_start falling to mbist_done falling
   parameter integer RESUME_CYCLES = 64;     // mbist_mode falling to io_msg_ready rising
+`ifdef TOP_SDF
+  parameter real READ_DELAY = 5.2;          // macro read arcs of the slow corner SDF files
+  parameter SAMPLE_RISE = 1'b1;
+`else
+  parameter real READ_DELAY = 0.0;
+  parameter SAMPLE_RISE = 1'b0;
+`endif
 
   // March C- issues 10 operations on each of the 256 addresses, one a cycle. The start
   // synchroniser, the command pipeline and the 16-cycle drain add 19 cycles, and the
@@ -119,6 +136,29 @@ module top_mbist_tb;
 
   always #(LANE_HALF) lane_clk = ~lane_clk;
   always #(FB_HALF) fb_clk = ~fb_clk;
+
+  // DELAYS
+  // A run with delays names the top's SDF file in TOP_SDF and the partition's in
+  // PAIR_SDF, which is annotated on every copy. The AXI clock output shows whether the
+  // delays act, as it follows lane_clk through the clock tree and the divider gate.
+`ifdef TOP_SDF
+  initial begin
+    $sdf_annotate(`TOP_SDF, dut);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair0);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair1);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair2);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair3);
+  end
+`endif
+
+  realtime lane_edge_time = 0.0;
+  realtime aclk_delay = -1.0;
+
+  always @(posedge lane_clk)
+    lane_edge_time = $realtime;
+
+  always @(posedge s_axil_aclk)
+    aclk_delay = $realtime - lane_edge_time;
 
   // DEVICE
   hstx_top dut (
@@ -336,6 +376,7 @@ module top_mbist_tb;
     else
       check(fault_applied == 0, "no fault forced");
 
+    $display("MBIST s_axil_aclk rises %0.3f ns after lane_clk", aclk_delay);
     $display("MBIST result %0s cycles %0d mbist_fail %b macros %0d of %0d",
              errors == 0 && fail_checks == 0 ? "PASS" : "FAIL", cycles, fail_at_done,
              count_ones(exercised), MACROS);
@@ -361,17 +402,21 @@ module top_mbist_tb;
 
 endmodule
 
-// Counts the BIST writes and reads that one macro receives at its pins. Pins are sampled
-// on the falling clock edge before the rising edge that the macro acts on. The macro is
-// exercised when each of its 256 addresses took exactly 5 writes and 5 reads (March C-),
-// every write carried all zeros or all ones, no BIST enable or address was unknown and
-// every read returned known data. The last matters because the RTL compare does not
-// flag unknown read data: with the BIST enable of one partition held low, its macros are
-// never read and mbist_fail stays low.
+// Counts the BIST writes and reads that one macro receives at its pins. Without delays the
+// pins are sampled on the falling clock edge before the rising edge that the macro acts
+// on, because at the rising edge they may already carry the next command. With delays
+// (SAMPLE_RISE) they are sampled at the rising edge itself, as the macro sees them, since
+// command paths of up to 8 ns meet setup there but can change after the falling edge.
+// The macro is exercised when each of its 256 addresses took exactly 5 writes and 5
+// reads (March C-), every write carried all zeros or all ones, no BIST enable or address
+// was unknown and every read returned known data. The last matters because the RTL
+// compare does not flag unknown read data: with the BIST enable of one partition held
+// low, its macros are never read and mbist_fail stays low.
 module mbist_macro_monitor #(
   parameter integer INDEX = 0,
   parameter NAME = "",
-  parameter integer WIDTH = 32
+  parameter integer WIDTH = 32,
+  parameter SAMPLE_RISE = 1'b0
 ) (
   input             write_clk,
   input             write_bist,
@@ -409,7 +454,10 @@ module mbist_macro_monitor #(
     end
   end
 
-  always @(negedge write_clk)
+  wire write_sample = write_clk ^ !SAMPLE_RISE;
+  wire read_sample = read_clk ^ !SAMPLE_RISE;
+
+  always @(posedge write_sample)
     if (write_bist === 1'b1) begin
       if (write_men === 1'b1 && write_wen === 1'b1) begin
         writes = writes + 1;
@@ -423,11 +471,12 @@ module mbist_macro_monitor #(
         bad = bad + 1;
     end
 
-  // A read sampled on one falling edge is done on the next rising edge, so its data is on
-  // the read data pin at the falling edge after that.
+  // A read sampled at one edge has its data on the read data pin at the next sampling
+  // edge, half a period after the macro acted without delays and a whole period after it
+  // with them.
   reg read_pending = 1'b0;
 
-  always @(negedge read_clk) begin
+  always @(posedge read_sample) begin
     if (read_pending && ^read_dout === 1'bx)
       unknown_data = unknown_data + 1;
     read_pending = 1'b0;

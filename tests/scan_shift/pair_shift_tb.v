@@ -64,6 +64,12 @@ module pair_shift_tb;
     .scan_out_3(scan_out[3])
   );
 
+  // DELAYS
+  // A run with delays names the partition's SDF file in PAIR_SDF.
+`ifdef PAIR_SDF
+  initial $sdf_annotate(`PAIR_SDF, dut);
+`endif
+
   // CHAINS
   scan_chain_checker #(.INDEX(0), .LENGTH(LENGTH_0), .START(0), .INVERT(INVERT[0]))
     chain_0 (.clk(clk), .enable(enable), .scan_out(scan_out[0]), .scan_in(scan_in[0]));

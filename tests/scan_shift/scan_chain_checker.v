@@ -22,6 +22,9 @@ module scan_chain_checker #(
   integer compared = 0;
   integer mismatches = 0;
   reg expected;
+  realtime edge_time = 0.0;
+  realtime output_delay = 0.0;  // longest clock edge to scan_out change
+  integer output_changes = 0;
 
   // 1110_1000 first, then 1100 repeated. The marker has no period of four, so a
   // chain one, two or four flops off from LENGTH mismatches. Each chain starts at its own
@@ -39,8 +42,17 @@ module scan_chain_checker #(
 
   initial scan_in = 1'b0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (enable) edges = edges + 1;
+    edge_time = $realtime;
+  end
+
+  always @(scan_out)
+    if (enable) begin
+      output_changes = output_changes + 1;
+      if ($realtime - edge_time > output_delay)
+        output_delay = $realtime - edge_time;
+    end
 
   // COMPARE AND DRIVE
   always @(negedge clk)
@@ -61,8 +73,10 @@ module scan_chain_checker #(
   // RESULT
   // The bench's first assignment of enable is a falling edge as well, so that one is skipped.
   always @(negedge enable)
-    if (edges > 0)
+    if (edges > 0) begin
+      $display("SCAN %0s %0d output delay %0.3f ns over %0d changes", LABEL, INDEX, output_delay, output_changes);
       $display("SCAN %0s %0d length %0d compared %0d mismatches %0d %0s", LABEL, INDEX, LENGTH, compared,
                mismatches, mismatches == 0 && compared == PATTERN_BITS ? "PASS" : "FAIL");
+    end
 
 endmodule

@@ -113,6 +113,19 @@ module top_shift_tb;
     .mbist_fail(mbist_fail)
   );
 
+  // DELAYS
+  // A run with delays names the top's SDF file in TOP_SDF and the partition's in
+  // PAIR_SDF, which is annotated on every copy.
+`ifdef TOP_SDF
+  initial begin
+    $sdf_annotate(`TOP_SDF, dut);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair0);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair1);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair2);
+    $sdf_annotate(`PAIR_SDF, dut.u_pair3);
+  end
+`endif
+
   // CHAINS
   scan_chain_checker #(.INDEX(0), .LENGTH(LENGTH_0), .START(0), .INVERT(INVERT[0]))
     chain_0 (.clk(clk), .enable(enable), .scan_out(scan_out[0]), .scan_in(scan_in[0]));
