@@ -130,8 +130,16 @@ module hstx_framer
   assign packet_offset = offset;
 
   // CHECKS
+  // The checks start once a reset has been seen, so that the state left by
+  // power-up before any reset is not judged.
+  logic checks_on = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_on) begin
       assert (!(take && cut));
       assert (!(cut && words == 8'd2));
     end

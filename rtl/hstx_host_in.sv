@@ -112,8 +112,16 @@ module hstx_host_in
       host_msg_ready <= claimed < (COUNT_BITS + 1)'(HOST_QUEUE_DEPTH);
 
   // CHECKS
+  // The checks start once a reset has been seen, so that the state left by
+  // power-up before any reset is not judged.
+  logic checks_on = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_on) begin
       assert (!(push && !pop && count == COUNT_BITS'(HOST_QUEUE_DEPTH)));
       assert (!(pop && !head_valid));
     end

@@ -87,8 +87,16 @@ module hstx_link_sched
     slot_word <= live_word;
 
   // CHECKS
+  // The checks start once a reset has been seen, so that the state left by
+  // power-up before any reset is not judged.
+  logic checks_on = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_on) begin
       assert (credits <= CREDIT_BITS'(LANE_FIFO_DEPTH));
       assert (!(live_grant && replay_active));
       assert (!(replay_start && replay_active));

@@ -496,8 +496,16 @@ module hstx_seq_tracker
     end
 
   // CHECKS
+  // The checks start once a reset has been seen, so that the state left by
+  // power-up before any reset is not judged.
+  logic checks_on = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_on) begin
       assert (used <= (ADDR_BITS + 1)'(BUF_WORDS));
       assert (packet_words <= 8'(PKT_STORED_MAX));
       assert (outstanding <= SEQ_BITS'(256));

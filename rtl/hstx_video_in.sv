@@ -101,8 +101,16 @@ module hstx_video_in
       vid_tready <= count_next < 2'(ENTRIES);
 
   // CHECKS
+  // The checks start once a reset has been seen, so that the state left by
+  // power-up before any reset is not judged.
+  logic checks_on = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && checks_on) begin
       assert (!(accept && !take && count == 2'(ENTRIES)));
       assert (!(take && !head_valid));
     end

@@ -5,6 +5,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
+# DENSITY FILL OUT
+# The finished database's metal fill would short the nets routed again here (35
+# shorts in the first ECO of run lane_pair-r13), so it is taken out and drawn again
+# after routing.
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
 # PARASITICS OF THE ROUTED DATABASE
 # Extraction rewrites the wires' order in the database, which the detailed router then
 # reads as diagonal wires (DRT-1010). The parasitics of the routed database are
@@ -173,6 +181,9 @@ check_antennas -report_file $reports/eco_antennas_$::env(ECO_ROUND).log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {$::env(USE_FILL)} {
+  density_fill -rules $::env(FILL_CONFIG)
+}
 
 # RESULT
 # The database is written ahead of the last extraction, which reorders its wires.
