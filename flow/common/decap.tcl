@@ -6,9 +6,16 @@ set decap [[ord::get_db] findMaster sg13g2_decap_8]
 set decap_width [$decap getWidth]
 
 # CELL AREA
+# Decap already placed counts towards the share, so that the ECO tops it up after
+# its repairs.
 set cell_area 0.0
+set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {$master eq $decap} {
+    incr placed
+    continue
+  }
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
@@ -16,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 set share $::env(DECAP_SHARE)
 set decap_area [expr {double($decap_width) * [$decap getHeight]}]
-set needed [expr {int(ceil($share / (1.0 - $share) * $cell_area / $decap_area))}]
+set needed [expr {int(ceil($share / (1.0 - $share) * $cell_area / $decap_area)) - $placed}]
 
 # OCCUPIED INTERVALS BY ROW
 set rows [$block getRows]
@@ -68,6 +75,9 @@ foreach row $rows {
     set x [expr {$x + $decap_width}]
   }
 }
+if {$needed < 0} {
+  set needed 0
+}
 if {[llength $slots] < $needed} {
   utl::error FLW 910 "only [llength $slots] free decap slots for $needed cells"
 }
@@ -76,12 +86,13 @@ if {[llength $slots] < $needed} {
 for {set i 0} {$i < $needed} {incr i} {
   set index [expr {int(double($i) * [llength $slots] / $needed)}]
   lassign [lindex $slots $index] x y orient
-  set inst [odb::dbInst_create $block $decap decap_$i]
+  set inst [odb::dbInst_create $block $decap decap_[expr {$placed + $i}]]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
 global_connect
-puts [format "Placed %d decap cells, %.0f um2, %.1f%% of %.0f um2 of cells" $needed \
-  [expr {$needed * $decap_area / 1e6}] [expr {100.0 * $needed * $decap_area / ($cell_area + $needed * $decap_area)}] \
+set total [expr {$placed + $needed}]
+puts [format "Placed %d decap cells beside %d, %.0f um2, %.1f%% of %.0f um2 of cells" $needed $placed \
+  [expr {$total * $decap_area / 1e6}] [expr {100.0 * $total * $decap_area / ($cell_area + $total * $decap_area)}] \
   [expr {$cell_area / 1e6}]]

@@ -101,7 +101,12 @@ foreach round {1 2 3 4} {
 }
 
 # TIMING REPAIR
-remove_fillers
+# Only the plain fillers go, since remove_fillers takes the decap cells too.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental -congestion_report_file $reports/eco_congestion.rpt
 set_dont_use $::env(DONT_USE_CELLS)
 set design_margins {}
@@ -113,6 +118,11 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 repair_design {*}$design_margins -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# DECAP
+# New cells raise the cell area, so decap is topped up to its share in free sites
+# before legalization, which then places the new cells around it.
+source [file join [file dirname [info script]] decap.tcl]
 
 # LEGALIZATION
 # Cells the repair left alone are locked, so that only new and resized cells move
