@@ -114,11 +114,3 @@ from = ["fb_rst_n"]
 to = ["u_clkgen.u_fb_reset.first_q", "u_clkgen.u_fb_reset.second_q"]
 modes = ["func", "mbist"]
 reason = "pass-through reset, released through its synchroniser on fb_clk"
-
-# MUTANTS
-# tool: flattened by Yosys, this module's output registers on the gated AXI clock reach
-# the bench one AXI edge late in Verilator 5.046 (s_axil_bvalid stays high for an edge
-# after s_axil_bready), so every run fails with no mutant on. As written it passes.
-[[mutants.keep]]
-module = "hstx_axil_regs"
-reason = "tool: flattened, its registers on the gated AXI clock reach the bench an edge late in Verilator; as written they pass"

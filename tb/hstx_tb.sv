@@ -191,6 +191,52 @@ module hstx_tb;
     .mbist_fail     (mbist_fail)
   );
 
+  // CONTROL INPUTS
+  // Class methods write these requests and then fire drive_changed, and only the process below writes
+  // the pins, in the same time step. Verilator 5.046 does not evaluate design logic again when a class
+  // method writes a signal, so a pin written there reaches the design an edge late. The video, message,
+  // host and pass-through sources are module processes and write their own pins.
+  typedef struct packed {
+    logic lane_rst_n;
+    logic por_rst_n;
+    logic fb_rst_n;
+    logic s_axil_aresetn;
+    logic [11:0] s_axil_awaddr;
+    logic s_axil_awvalid;
+    logic [31:0] s_axil_wdata;
+    logic [3:0] s_axil_wstrb;
+    logic s_axil_wvalid;
+    logic s_axil_bready;
+    logic [11:0] s_axil_araddr;
+    logic s_axil_arvalid;
+    logic s_axil_rready;
+    logic scan_mode;
+    logic mbist_mode;
+    logic mbist_start;
+  } drive_t;
+
+  drive_t drive = '0;
+  event drive_changed;
+
+  always @(drive_changed) begin
+    lane_rst_n = drive.lane_rst_n;
+    por_rst_n = drive.por_rst_n;
+    fb_rst_n = drive.fb_rst_n;
+    s_axil_aresetn = drive.s_axil_aresetn;
+    s_axil_awaddr = drive.s_axil_awaddr;
+    s_axil_awvalid = drive.s_axil_awvalid;
+    s_axil_wdata = drive.s_axil_wdata;
+    s_axil_wstrb = drive.s_axil_wstrb;
+    s_axil_wvalid = drive.s_axil_wvalid;
+    s_axil_bready = drive.s_axil_bready;
+    s_axil_araddr = drive.s_axil_araddr;
+    s_axil_arvalid = drive.s_axil_arvalid;
+    s_axil_rready = drive.s_axil_rready;
+    scan_mode = drive.scan_mode;
+    mbist_mode = drive.mbist_mode;
+    mbist_start = drive.mbist_start;
+  end
+
   // VERDICT
   string test_name = "workload";
   bit bench_finished = 1'b0;
@@ -1296,29 +1342,22 @@ module hstx_tb;
     end
   end
 
-  // RESET PINS IN SCAN MODE
-  // In scan mode the reset pins reach the flops through the synchronisers' bypass muxes. Verilator
-  // re-evaluates such logic at once only after a write from module scope, not from a class task, so
-  // these pin changes are made here.
-  event scan_release;
+  // RESET PULSE
+  // Low between two rising edges of lane_clk
   event scan_pulse;
 
-  always @(scan_release) begin
-    lane_rst_n = 1'b1;
-    s_axil_aresetn = 1'b1;
-    fb_rst_n = 1'b1;
-  end
-
-  // Low between two rising edges of lane_clk
   always @(scan_pulse) begin
-    lane_rst_n = 1'b0;
+    drive.lane_rst_n = 1'b0;
+    -> drive_changed;
     #(lane_period - 2.0 * DRIVE_DELAY);
-    lane_rst_n = 1'b1;
+    drive.lane_rst_n = 1'b1;
+    -> drive_changed;
   end
 
   // AXI4-LITE CLOCK
   function automatic void set_por(logic value);
-    por_rst_n = value;
+    drive.por_rst_n = value;
+    -> drive_changed;
     por_change_time = $realtime;
   endfunction
 
@@ -1426,11 +1465,12 @@ module hstx_tb;
       axil_acquire();
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_awaddr = address;
-      s_axil_wdata = data;
-      s_axil_wstrb = strobe;
-      s_axil_awvalid = 1'b1;
-      s_axil_wvalid = 1'b1;
+      drive.s_axil_awaddr = address;
+      drive.s_axil_wdata = data;
+      drive.s_axil_wstrb = strobe;
+      drive.s_axil_awvalid = 1'b1;
+      drive.s_axil_wvalid = 1'b1;
+      -> drive_changed;
       waited = 0;
       forever begin
         @(negedge s_axil_aclk);
@@ -1442,10 +1482,12 @@ module hstx_tb;
 
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_awvalid = 1'b0;
-      s_axil_wvalid = 1'b0;
+      drive.s_axil_awvalid = 1'b0;
+      drive.s_axil_wvalid = 1'b0;
+      -> drive_changed;
       axil_ready_gap();
-      s_axil_bready = 1'b1;
+      drive.s_axil_bready = 1'b1;
+      -> drive_changed;
       waited = 0;
       forever begin
         @(negedge s_axil_aclk);
@@ -1461,7 +1503,8 @@ module hstx_tb;
 
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_bready = 1'b0;
+      drive.s_axil_bready = 1'b0;
+      -> drive_changed;
       axil_lock = 1'b0;
     endtask
 
@@ -1470,8 +1513,9 @@ module hstx_tb;
       axil_acquire();
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_araddr = address;
-      s_axil_arvalid = 1'b1;
+      drive.s_axil_araddr = address;
+      drive.s_axil_arvalid = 1'b1;
+      -> drive_changed;
       waited = 0;
       forever begin
         @(negedge s_axil_aclk);
@@ -1483,9 +1527,11 @@ module hstx_tb;
 
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_arvalid = 1'b0;
+      drive.s_axil_arvalid = 1'b0;
+      -> drive_changed;
       axil_ready_gap();
-      s_axil_rready = 1'b1;
+      drive.s_axil_rready = 1'b1;
+      -> drive_changed;
       waited = 0;
       forever begin
         @(negedge s_axil_aclk);
@@ -1502,7 +1548,8 @@ module hstx_tb;
 
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_rready = 1'b0;
+      drive.s_axil_rready = 1'b0;
+      -> drive_changed;
       axil_lock = 1'b0;
     endtask
 
@@ -1545,19 +1592,21 @@ module hstx_tb;
       for (int attempt = 0; attempt < 4 && write_cycle != read_cycle; attempt++) begin
         @(posedge s_axil_aclk);
         #(DRIVE_DELAY);
-        s_axil_awaddr = address;
-        s_axil_wdata = data;
-        s_axil_wstrb = 4'hF;
-        s_axil_araddr = address;
-        s_axil_bready = 1'b1;
-        s_axil_rready = 1'b1;
+        drive.s_axil_awaddr = address;
+        drive.s_axil_wdata = data;
+        drive.s_axil_wstrb = 4'hF;
+        drive.s_axil_araddr = address;
+        drive.s_axil_bready = 1'b1;
+        drive.s_axil_rready = 1'b1;
+        -> drive_changed;
         write_cycle = -1;
         read_cycle = -1;
         step = 0;
         while (write_cycle < 0 || read_cycle < 0) begin
-          s_axil_awvalid = write_cycle < 0 && step >= write_delay;
-          s_axil_wvalid = s_axil_awvalid;
-          s_axil_arvalid = read_cycle < 0 && step >= read_delay;
+          drive.s_axil_awvalid = write_cycle < 0 && step >= write_delay;
+          drive.s_axil_wvalid = drive.s_axil_awvalid;
+          drive.s_axil_arvalid = read_cycle < 0 && step >= read_delay;
+          -> drive_changed;
           @(negedge s_axil_aclk);
           if (s_axil_awvalid && s_axil_awready)
             write_cycle = axil_cycle;
@@ -1568,9 +1617,10 @@ module hstx_tb;
           if (++step > 64)
             fail("same-cycle write and read not accepted");
         end
-        s_axil_awvalid = 1'b0;
-        s_axil_wvalid = 1'b0;
-        s_axil_arvalid = 1'b0;
+        drive.s_axil_awvalid = 1'b0;
+        drive.s_axil_wvalid = 1'b0;
+        drive.s_axil_arvalid = 1'b0;
+        -> drive_changed;
 
         write_done = 1'b0;
         read_done = 1'b0;
@@ -1586,9 +1636,10 @@ module hstx_tb;
           @(posedge s_axil_aclk);
           #(DRIVE_DELAY);
           if (write_done)
-            s_axil_bready = 1'b0;
+            drive.s_axil_bready = 1'b0;
           if (read_done)
-            s_axil_rready = 1'b0;
+            drive.s_axil_rready = 1'b0;
+          -> drive_changed;
           if (++step > 64)
             fail("no responses to the same-cycle write and read");
         end
@@ -1622,9 +1673,10 @@ module hstx_tb;
       axil_checking = 1'b1;
       fb_checking = 1'b1;
       #(DRIVE_DELAY);
-      s_axil_aresetn = 1'b1;
-      lane_rst_n = 1'b1;
-      fb_rst_n = 1'b1;
+      drive.s_axil_aresetn = 1'b1;
+      drive.lane_rst_n = 1'b1;
+      drive.fb_rst_n = 1'b1;
+      -> drive_changed;
       clock_checking = 1'b1;
     endtask
 
@@ -1701,10 +1753,12 @@ module hstx_tb;
 
     static task automatic lane_reset(int length);
       drive_edge();
-      lane_rst_n = 1'b0;
+      drive.lane_rst_n = 1'b0;
+      -> drive_changed;
       wait_cycles(length);
       #(DRIVE_DELAY);
-      lane_rst_n = 1'b1;
+      drive.lane_rst_n = 1'b1;
+      -> drive_changed;
     endtask
 
     // Every packet acknowledged, every replay seen, and the counters agree.

@@ -569,7 +569,8 @@
       wait_header(200);
       wait_cycles(30);
       drive_edge();
-      lane_rst_n = 1'b0;
+      drive.lane_rst_n = 1'b0;
+      -> drive_changed;
       wait_cycles(2);
       expect_register(REG_ID, ID_VALUE, "ID in lane reset");
       expect_register(REG_STATUS, 32'h00000008, "STATUS in lane reset");
@@ -584,7 +585,8 @@
       seen = live_seen;
       wait_cycles(10);
       #(DRIVE_DELAY);
-      lane_rst_n = 1'b1;
+      drive.lane_rst_n = 1'b1;
+      -> drive_changed;
       wait_cycles(40);
       expect_register(REG_STATUS, 32'h00000009, "STATUS in the flush window");
       wait_flush();
@@ -604,13 +606,14 @@
       axil_acquire();
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_araddr = REG_SEQ;
-      s_axil_arvalid = 1'b1;
-      s_axil_awaddr = REG_REPLAY_TIMEOUT;
-      s_axil_wdata = 32'h00000123;
-      s_axil_wstrb = 4'hF;
-      s_axil_awvalid = 1'b1;
-      s_axil_wvalid = 1'b1;
+      drive.s_axil_araddr = REG_SEQ;
+      drive.s_axil_arvalid = 1'b1;
+      drive.s_axil_awaddr = REG_REPLAY_TIMEOUT;
+      drive.s_axil_wdata = 32'h00000123;
+      drive.s_axil_wstrb = 4'hF;
+      drive.s_axil_awvalid = 1'b1;
+      drive.s_axil_wvalid = 1'b1;
+      -> drive_changed;
       waited = 0;
       write_taken = 1'b0;
       forever begin
@@ -623,22 +626,25 @@
       end
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_arvalid = 1'b0;
+      drive.s_axil_arvalid = 1'b0;
       if (write_taken) begin
-        s_axil_awvalid = 1'b0;
-        s_axil_wvalid = 1'b0;
+        drive.s_axil_awvalid = 1'b0;
+        drive.s_axil_wvalid = 1'b0;
       end
+      -> drive_changed;
       #(0.5);
-      s_axil_aresetn = 1'b0;
-      s_axil_awvalid = 1'b0;
-      s_axil_wvalid = 1'b0;
+      drive.s_axil_aresetn = 1'b0;
+      drive.s_axil_awvalid = 1'b0;
+      drive.s_axil_wvalid = 1'b0;
+      -> drive_changed;
       repeat (6) @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_aresetn = 1'b1;
-      s_axil_araddr = REG_REPLAY_TIMEOUT;
-      s_axil_arvalid = 1'b1;
-      s_axil_rready = 1'b0;
-      s_axil_bready = 1'b0;
+      drive.s_axil_aresetn = 1'b1;
+      drive.s_axil_araddr = REG_REPLAY_TIMEOUT;
+      drive.s_axil_arvalid = 1'b1;
+      drive.s_axil_rready = 1'b0;
+      drive.s_axil_bready = 1'b0;
+      -> drive_changed;
       waited = 0;
       forever begin
         @(negedge s_axil_aclk);
@@ -652,8 +658,9 @@
       end
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_arvalid = 1'b0;
-      s_axil_rready = 1'b1;
+      drive.s_axil_arvalid = 1'b0;
+      drive.s_axil_rready = 1'b1;
+      -> drive_changed;
       waited = 0;
       while (!s_axil_rvalid) begin
         @(negedge s_axil_aclk);
@@ -664,7 +671,8 @@
         fail($sformatf("REPLAY_TIMEOUT reads %h after s_axil_aresetn", s_axil_rdata));
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
-      s_axil_rready = 1'b0;
+      drive.s_axil_rready = 1'b0;
+      -> drive_changed;
       axil_lock = 1'b0;
       expect_register(REG_CONTROL, 1, "CONTROL after s_axil_aresetn");
       expect_register(REG_EVENTS, 0, "EVENTS after s_axil_aresetn");
@@ -676,10 +684,12 @@
       note("pass-through reset alone");
       @(posedge fb_clk);
       #(DRIVE_DELAY + 2.0);
-      fb_rst_n = 1'b0;
+      drive.fb_rst_n = 1'b0;
+      -> drive_changed;
       repeat (10) @(posedge fb_clk);
       #(DRIVE_DELAY + 2.0);
-      fb_rst_n = 1'b1;
+      drive.fb_rst_n = 1'b1;
+      -> drive_changed;
       repeat (10) @(posedge fb_clk);
 
       // Divider reset alone
@@ -704,12 +714,14 @@
       queue_line(252, 32, 1'b0);
       wait_header(2000);
       drive_edge();
-      lane_rst_n = 1'b0;
-      s_axil_aresetn = 1'b0;
+      drive.lane_rst_n = 1'b0;
+      drive.s_axil_aresetn = 1'b0;
+      -> drive_changed;
       wait_cycles(30);
       #(DRIVE_DELAY);
-      s_axil_aresetn = 1'b1;
-      lane_rst_n = 1'b1;
+      drive.s_axil_aresetn = 1'b1;
+      drive.lane_rst_n = 1'b1;
+      -> drive_changed;
       read_register(REG_ID, data);
       queue_line(252, 32, 1'b1);
       queue_line(252, 7, 1'b0);
@@ -719,16 +731,21 @@
       // Scan mode with functional clocks, entered in reset
       note("scan mode");
       drive_edge();
-      lane_rst_n = 1'b0;
-      s_axil_aresetn = 1'b0;
-      fb_rst_n = 1'b0;
+      drive.lane_rst_n = 1'b0;
+      drive.s_axil_aresetn = 1'b0;
+      drive.fb_rst_n = 1'b0;
+      -> drive_changed;
       clock_checking = 1'b0;
       wait_cycles(4);
       #(DRIVE_DELAY);
-      scan_mode = 1'b1;
+      drive.scan_mode = 1'b1;
+      -> drive_changed;
       wait_cycles(4);
       #(DRIVE_DELAY);
-      -> scan_release;
+      drive.lane_rst_n = 1'b1;
+      drive.s_axil_aresetn = 1'b1;
+      drive.fb_rst_n = 1'b1;
+      -> drive_changed;
       wait_cycles(2);
       if (!io_msg_ready)
         fail("io_msg_ready still low two cycles after lane_rst_n in scan mode");
@@ -848,11 +865,13 @@
       queue_line(40, 32, 1'b0);
       wait_live(13, 2000);
       drive_edge();
-      lane_rst_n = 1'b0;
+      drive.lane_rst_n = 1'b0;
+      -> drive_changed;
       host_push(ack_message(12), 1'b0);
       wait_cycles(20);
       #(DRIVE_DELAY);
-      lane_rst_n = 1'b1;
+      drive.lane_rst_n = 1'b1;
+      -> drive_changed;
       wait_host_idle(20);
       wait_cycles(50);
       send_host(resend_message(11));
@@ -987,7 +1006,8 @@
     static task automatic run_mbist(int limit);
       longint start;
       drive_edge();
-      mbist_start = 1'b1;
+      drive.mbist_start = 1'b1;
+      -> drive_changed;
       start = cycle;
       while (!mbist_done) begin
         drive_edge();
@@ -1002,7 +1022,8 @@
         if (!mbist_done || mbist_fail)
           fail("mbist_done fell or mbist_fail rose while mbist_start is held");
       end
-      mbist_start = 1'b0;
+      drive.mbist_start = 1'b0;
+      -> drive_changed;
       wait_cycles(4);
       if (mbist_done)
         fail("mbist_done high after mbist_start fell");
@@ -1024,7 +1045,8 @@
       wait_cycles(20);
       send_message();
       drive_edge();
-      mbist_mode = 1'b1;
+      drive.mbist_mode = 1'b1;
+      -> drive_changed;
       wait_cycles(4);
       expect_register(REG_STATUS, 32'h00000008, "STATUS in MBIST");
       expect_register(REG_SEQ, 0, "SEQ in MBIST");
@@ -1035,7 +1057,8 @@
 
       // Leave and resume with a resend
       drive_edge();
-      mbist_mode = 1'b0;
+      drive.mbist_mode = 1'b0;
+      -> drive_changed;
       host_auto = 1'b0;
       queue_line(252, 32, 1'b1);
       seen = live_seen;
@@ -1048,21 +1071,25 @@
 
       // mbist_start already high when mbist_mode rises
       drive_edge();
-      mbist_start = 1'b1;
+      drive.mbist_start = 1'b1;
+      -> drive_changed;
       wait_cycles(4);
       #(DRIVE_DELAY);
-      mbist_mode = 1'b1;
+      drive.mbist_mode = 1'b1;
+      -> drive_changed;
       start = cycle;
       while (cycle - start < 2700) begin
         drive_edge();
         if (mbist_done)
           fail("MBIST ran without a new rising edge of mbist_start");
       end
-      mbist_start = 1'b0;
+      drive.mbist_start = 1'b0;
+      -> drive_changed;
       wait_cycles(10);
       run_mbist(2600);
       drive_edge();
-      mbist_mode = 1'b0;
+      drive.mbist_mode = 1'b0;
+      -> drive_changed;
 
       host_auto = 1'b1;
       queue_line(252, 32, 1'b1);
