@@ -232,7 +232,9 @@ bench runs by their test.
      - None in the RTL yet. The routed partition's sign-off decides, and the
        ECO stage repairs on the extracted parasitics.
      - sign-off slack of the partition
-     - STATE_F1
+     - passes after the ECO: sign-off of run lane_pair-r13 reads setup
+       +0.161 ns. Before the ECO the head path read -0.04 ns with the kit's
+       extraction, against -0.548 ns in run lane_pair-r10.
    * - F2
      - With the entries written only when the word does not go to the head,
        pop (from the message input register and trailer_owed) reached the
@@ -244,7 +246,8 @@ bench runs by their test.
        the bypass.
      - model's lane FIFO check, every bench run, sign-off slack of the
        partition
-     - STATE_F2
+     - passes (model self-test, every bench run, sign-off slack of run
+       lane_pair-r13)
    * - F3
      - The depth table of the specification has no head register, 35 flops
        a lane.

@@ -199,6 +199,56 @@ and hold is not judged before the clock tree.
      - 2 router shorts, 93 antenna nets
      - 331,021 with decap
      - `top_route.rst`, `signoff_first.rst`
+   * - lane_pair-r11
+     - partition, registered FIFO head
+     - detailed route (stopped)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - `eco.rst`
+   * - lane_pair-r12
+     - partition, FIFO entries written on every write
+     - GDS, ECO (one round)
+     - -0.04 before the ECO, -0.93 after (kit's extraction)
+     - not read
+     - -0.03, then +0.04
+     - 0
+     - 0 (router)
+     - not read
+     - `eco.rst`
+   * - lane_pair-r13
+     - partition, same RTL, ECO of two rounds and two more
+     - GDS, ECO, sign-off
+     - PAIR_SETUP
+     - PAIR_TNS
+     - PAIR_HOLD
+     - 0
+     - PAIR_DRC
+     - PAIR_AREA
+     - `eco.rst`
+   * - top-e2, top-e3, top-e4
+     - top, chains linked by placement, layer adjustments
+     - global route
+     - -0.62 after repair (top-e4, both corners)
+     - -1.9 (top-e4)
+     - not judged
+     - e2 and e3 overflow after 50 rounds, e4 none after 16
+     - not run
+     - not read
+     - `top_scan_order.rst`
+   * - top-r7
+     - top, new RTL, chains by placement, ECO
+     - TOP_STAGE
+     - TOP_SETUP
+     - TOP_TNS
+     - TOP_HOLD
+     - 0 after 14 rounds
+     - TOP_DRC
+     - TOP_AREA
+     - `top_scan_order.rst`, `eco.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists

@@ -39,11 +39,11 @@ scan-shift: $(LANE_PAIR_NETLIST) $(TOP_NETLIST)
 
 lane_pair-physical:
 	openroad -python -no_splash -exit scripts/check_physical.py --level pair --stage final \
-	  --odb $(LANE_PAIR_ECO_RESULTS)/6_final.odb
+	  --odb $(LANE_PAIR_ECO_RESULTS)/6_final.odb --placed $(LANE_PAIR_RESULTS)/3_place.odb
 
 top-physical:
 	openroad -python -no_splash -exit scripts/check_physical.py --level top --stage final \
-	  --odb $(TOP_ECO_RESULTS)/6_final.odb
+	  --odb $(TOP_ECO_RESULTS)/6_final.odb --placed $(TOP_RESULTS)/3_place.odb
 
 physical-cases:
 	bash scripts/check_physical_cases.sh
