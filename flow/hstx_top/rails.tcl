@@ -113,12 +113,13 @@ set enclosure_below [expr {round(0.50 * $um)}]
 set enclosure_above [expr {round(0.55 * $um)}]
 set chunk [expr {10 * $cut_pitch + round(0.2 * $um)}]
 
-# Overlaps on one strap are merged first. Two TopMetal1 shapes of one column can
-# overlap each other, and arrays drawn on each would put cuts on top of cuts.
-set via_count 0
+# Overlaps are merged first, over every TopMetal2 shape of a net: a strap ends on
+# its rail, and two TopMetal1 shapes of one column overlap each other, so arrays
+# drawn for each pair of shapes put cuts on cuts (TV2.a and TV2.b in runs top-r6 and
+# top-r7).
+set spans [dict create]
 foreach upper $top_metal2_shapes {
   lassign $upper net x1 y1 x2 y2
-  set spans [dict create]
   foreach lower $top_metal1_shapes {
     lassign $lower lower_net u1 v1 u2 v2
     if {$lower_net ne $net} {
@@ -131,65 +132,69 @@ foreach upper $top_metal2_shapes {
     if {$x_max <= $x_min || $y_max <= $y_min} {
       continue
     }
-    dict lappend spans [list $x_min $x_max] [list $y_min $y_max]
+    dict lappend spans [list $net $x_min $x_max] [list $y_min $y_max]
+  }
+}
+
+set via_count 0
+set placed {}
+dict for {key y_ranges} $spans {
+  lassign $key net x_min x_max
+  set merged {}
+  foreach span [lsort -integer -index 0 $y_ranges] {
+    lassign $span y_min y_max
+    if {[llength $merged] > 0 && $y_min <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $y_max)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lassign $span y_min y_max
+    foreach other $placed {
+      lassign $other o_x1 o_y1 o_x2 o_y2
+      if {$x_min < $o_x2 && $o_x1 < $x_max && $y_min < $o_y2 && $o_y1 < $y_max} {
+        utl::error FLW 925 "TopVia2 regions of $net overlap without lining up at ([expr {$x_min / $um}], [expr {$y_min / $um}])"
+      }
+    }
+    lappend placed [list $x_min $y_min $x_max $y_max]
   }
 
-  set placed {}
-  dict for {x_range y_ranges} $spans {
-    lassign $x_range x_min x_max
-    foreach other $placed {
-      lassign $other other_min other_max
-      if {$x_min < $other_max && $other_min < $x_max} {
-        utl::error FLW 925 "TopMetal1 shapes under one $net strap overlap in x without lining up"
+  set cut_columns [expr {($x_max - $x_min - 2 * $enclosure_above - $cut) / $cut_pitch + 1}]
+  if {$cut_columns < 1} {
+    continue
+  }
+  set x [expr {($x_min + $x_max) / 10 * 5}]
+  foreach span $merged {
+    lassign $span y_min y_max
+    for {set bottom $y_min} {$bottom < $y_max} {incr bottom $chunk} {
+      set top [expr {min($bottom + $chunk, $y_max)}]
+      set rows [expr {($top - $bottom - 2 * $enclosure_above - $cut) / $cut_pitch + 1}]
+      if {$rows < 1} {
+        continue
       }
-    }
-    lappend placed $x_range
-    set merged {}
-    foreach span [lsort -integer -index 0 $y_ranges] {
-      lassign $span y_min y_max
-      if {[llength $merged] > 0 && $y_min <= [lindex $merged end 1]} {
-        lset merged end 1 [expr {max([lindex $merged end 1], $y_max)}]
-      } else {
-        lappend merged $span
+      set name "TopVia2_${rows}x${cut_columns}"
+      set via [$block findVia $name]
+      if {$via eq "NULL"} {
+        set via [odb::dbVia_create $block $name]
+        set params [$via getViaParams]
+        $params setBottomLayer $top_metal1
+        $params setCutLayer [$tech findLayer TopVia2]
+        $params setTopLayer $top_metal2
+        $params setXCutSize $cut
+        $params setYCutSize $cut
+        $params setXCutSpacing $cut_space
+        $params setYCutSpacing $cut_space
+        $params setXBottomEnclosure $enclosure_below
+        $params setYBottomEnclosure $enclosure_below
+        $params setXTopEnclosure $enclosure_above
+        $params setYTopEnclosure $enclosure_above
+        $params setNumCutRows $rows
+        $params setNumCutCols $cut_columns
+        $via setViaParams $params
       }
-    }
-
-    set cut_columns [expr {($x_max - $x_min - 2 * $enclosure_above - $cut) / $cut_pitch + 1}]
-    if {$cut_columns < 1} {
-      continue
-    }
-    set x [expr {($x_min + $x_max) / 10 * 5}]
-    foreach span $merged {
-      lassign $span y_min y_max
-      for {set bottom $y_min} {$bottom < $y_max} {incr bottom $chunk} {
-        set top [expr {min($bottom + $chunk, $y_max)}]
-        set rows [expr {($top - $bottom - 2 * $enclosure_above - $cut) / $cut_pitch + 1}]
-        if {$rows < 1} {
-          continue
-        }
-        set name "TopVia2_${rows}x${cut_columns}"
-        set via [$block findVia $name]
-        if {$via eq "NULL"} {
-          set via [odb::dbVia_create $block $name]
-          set params [$via getViaParams]
-          $params setBottomLayer $top_metal1
-          $params setCutLayer [$tech findLayer TopVia2]
-          $params setTopLayer $top_metal2
-          $params setXCutSize $cut
-          $params setYCutSize $cut
-          $params setXCutSpacing $cut_space
-          $params setYCutSpacing $cut_space
-          $params setXBottomEnclosure $enclosure_below
-          $params setYBottomEnclosure $enclosure_below
-          $params setXTopEnclosure $enclosure_above
-          $params setYTopEnclosure $enclosure_above
-          $params setNumCutRows $rows
-          $params setNumCutCols $cut_columns
-          $via setViaParams $params
-        }
-        odb::dbSBox_create $swire($net) $via $x [expr {($bottom + $top) / 10 * 5}] STRIPE
-        incr via_count
-      }
+      odb::dbSBox_create $swire($net) $via $x [expr {($bottom + $top) / 10 * 5}] STRIPE
+      incr via_count
     }
   }
 }
