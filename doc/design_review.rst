@@ -8,7 +8,7 @@ Rows O cover ordinary operation, L limits, errors and mode changes, and B
 budgets. Rows S come from a second review of the changed plan, and rows F
 from a review of the registered FIFO head. The state
 column gives what has been run against each cover, up to the partition's
-sign-off run on lane_pair-r10 and the top's run top-r6. Runs are named by their records in ``runs/``, and
+sign-off run on lane_pair-r13 and the top's run top-r7. Runs are named by their records in ``runs/``, and
 bench runs by their test.
 
 .. list-table::
@@ -74,10 +74,10 @@ bench runs by their test.
      - scan_en and scan_mode buffered only. Synchroniser outputs replaced by
        the reset pin in scan mode, first stages kept out of the chains.
      - scan shift simulation on the final netlist, both levels
-     - passes on the final partition netlist (lane_pair-r10, 4 chains of
-       772) and on the placed top with the routed partition (5 own chains
-       and 16 through the partitions). The final top netlist is not run
-       yet.
+     - with SDF delays at the slow corner, passes on the final partition
+       netlist (lane_pair-r13, 4 chains) and for the 16 partition chains and
+       4 of the 5 own chains of the final top netlist (top-r7). Own chain 3
+       fails on a shift hold miss that sign-off also reports.
    * - L2
      - A live write next to a BIST_EN change is lost, and after March C- a
        resend sends test patterns under a valid CRC.
@@ -104,8 +104,8 @@ bench runs by their test.
      - serious
      - Live words delayed by the buffer read latency.
      - test=replay, tracker_pipeline model
-     - passes (bench run test=replay, tracker_pipeline model with 926,832
-       states)
+     - passes (bench run test=replay, tracker_pipeline model with
+       1,240,896 states)
    * - L5
      - A lane reset of the divider stops s_axil_aclk mid-transfer or runs it
        at the lane rate.
@@ -126,10 +126,9 @@ bench runs by their test.
      - One macro over each of the gaps 0/1 and 2/3, pins north, DOUT
        registered beside it.
      - placement of the top, CI floorplan check
-     - passes placement and macros in the top's sign-off run (run top-r6).
-       Global routing overflowed in the band above the west macro at a
-       placement density of 0.60 and ended with none at 0.42, and the two
-       router shorts left in run top-r6 lie in that band.
+     - passes placement in the top's sign-off run (run top-r7). Global
+       routing ends without overflow in 14 rounds once the chains are linked
+       by placement, and detailed routing ends with no violation.
    * - B2
      - The outer SRAM column's pins face the back of the inner macro, which
        blocks Metal1 to Metal4.
@@ -138,16 +137,15 @@ bench runs by their test.
      - placement of the partition, CI floorplan check
      - passes, both columns facing the spine (CI floorplan check), no global
        route overflow, and the sign-off routing, antenna and lvs checks pass
-       on the routed partition (run lane_pair-r10).
+       on the routed partition (run lane_pair-r13).
    * - B3
      - Clock to DOUT (5.32 ns) leaves 0.15 ns for the bank select, and an
        in-cycle MBIST compare fails by 0.3 ns.
      - serious
      - DOUT registered next to every macro before any select or compare.
      - signoff timing, func and mbist
-     - the macro read paths pass sign-off in func and mbist at every corner
-       (run lane_pair-r10). The partition's worst setup path is the FIFO read
-       select into the merge register, -0.548 ns, which is open.
+     - passes: the partition's sign-off (run lane_pair-r13) meets setup in
+       func and mbist at every corner, +0.161 ns at the slow corner.
    * - B4
      - With 2.5 ns of clock latency host_msg_ready misses by about 0.39 ns
        after 1.5 mm of wire.
@@ -156,9 +154,10 @@ bench runs by their test.
        latency cancels. A register goes near the channel end if placement
        fails.
      - placement of the top, signoff timing
-     - open. The routed top (run top-r6) fails setup by 12.43 ns on nets
-       that were not repaired after routing, and nine host-message port
-       registers are 0.62 ns from the mean clock arrival against 0.5 ns.
+     - open. The host messages now take a register at the pins and one in
+       the strip. The routed top (run top-r7, without its ECO) misses setup
+       by 2.15 ns on the slot fan-out, and twelve host pin registers are
+       0.52 ns from the mean clock arrival against 0.5 ns.
    * - B5
      - TopMetal2 is horizontal and upright macros' Metal4 pins run east to
        west, and a 5 um ring from three taps drops 8.7 mV.
@@ -166,25 +165,24 @@ bench runs by their test.
      - TopMetal2 straps north to south over the partition pins, rings of
        20 um or more, TopMetal1 straps over macro columns.
      - power grid analysis at floorplan
-     - partition passes sign-off ir, 0.031 % against 0.5 % at the workload's
-       power (run lane_pair-r10). Top at placement (estimate): VDD 0.39 % and
-       VSS 0.27 % against 1.1 % (run top-r2).
+     - passes sign-off ir at both levels: the partition 0.050 % against
+       0.5 % (run lane_pair-r13), the top within its 1.1 % (run top-r7).
    * - B6
      - A gate open every other cycle gives 3.636 ns high, not 50 %.
      - minor
      - -edges {1 2 5} for axil_clk and s_axil_aclk.
      - signoff timing
      - passes the sdc, corners and constrained checks of the top's sign-off
-       run (run top-r6).
+       run (run top-r7).
    * - B7
      - At a depth of 32 a partition has about 3,300 flops, 830 a chain on
        four chains.
      - minor
      - Chain count from the synthesised flop count.
      - CI floorplan check
-     - passes, four chains of 772 in the partition and five of at most 595
-       at the top, with the sixteen partition chains on their own top ports
-       (CI floorplan check).
+     - passes, four chains of at most 776 in the partition and five of at
+       most 606 at the top, with the sixteen partition chains on their own
+       top ports (CI floorplan check).
    * - B8
      - 850 x 1,500 um gives 53.3 % and leaves out hold buffers on about 680
        SRAM inputs.
@@ -192,9 +190,9 @@ bench runs by their test.
      - Outline from the trial synthesis with hold buffers (first cut
        850 x 1,540 um).
      - placement of each level
-     - passes at placement, 52.6 % in 871.68 x 1,538.46 um (run
-       lane_pair-r10, CI floorplan check), 57.7 % after the tree, hold
-       repair and decap.
+     - passes at placement, 52.6 % in 871.68 x 1,538.46 um (CI floorplan
+       check), 57.9 % after the tree, hold repair and decap (run
+       lane_pair-r13).
    * - S1
      - The host never receives the valid byte count of a padded packet.
      - serious
@@ -335,8 +333,8 @@ Other results
    * - bench, all twelve runs of ``tb/run_bench.sh``
      - every run passes, about 9 s in all
    * - protocol models (``make model``)
-     - host_link passes at 12,965,601 states in 138 s, tracker_pipeline at
-       926,832 states in 118 s
+     - host_link passes at 12,965,601 states in 125 s, tracker_pipeline at
+       1,240,896 states in 165 s, with the per-word room rule
    * - mutation check (run mutants-1)
      - passes at both levels with the sign-off mutants. Six mutants survive
        at the top and eight in the partition, and each is to be answered by
@@ -346,8 +344,9 @@ Other results
    * - early sign-off, top (synthesised netlist)
      - lock, exceptions, constrained and sdc pass, with the partitions'
        chains on their own top ports
-   * - full sign-off, partition (run lane_pair-r10) and top (run top-r6)
-     - see the record of the first full sign-off in ``runs/``
+   * - full sign-off, partition (run lane_pair-r13) and top (run top-r7)
+     - the partition passes, the top fails on the checks its pending rows
+       list (runs/eco.rst, runs/top_route.rst)
 
 hstx_axil_regs is simulated as written in the mutation check, with no mutant
 inside. Flattened, its registers on the gated AXI clock reach the bench one

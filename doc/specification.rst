@@ -966,6 +966,12 @@ flow (scan_in_0 to scan_in_4), and the sixteen partition chains pass through
 the top on ports of their own: bit 4k+c of scan_in_pair and scan_out_pair is
 chain c of pair k.
 
+At the top the chain builder's order by name linked flops of all four slices
+and both pass-through stages, and the placer pulled them together across the
+die. The top's chains are therefore linked again by placement after the
+first global placement, in nearest-neighbour order, with the same members,
+heads and tails.
+
 =========  ============================  =====================  ===================
 Level      Clock                         Flops in chains        Chains
 =========  ============================  =====================  ===================
@@ -1061,8 +1067,8 @@ collide. Both pass with the rules of this specification (make model):
 ================  ==========  ======  ======
 Model             States      Time    Result
 ================  ==========  ======  ======
-host_link         12,965,601  138 s   passes
-tracker_pipeline  926,832     118 s   passes
+host_link         12,965,601  125 s   passes
+tracker_pipeline  1,240,896   165 s   passes
 ================  ==========  ======  ======
 
 Each counterexample found on the way is written up as a case in

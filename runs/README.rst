@@ -222,12 +222,12 @@ and hold is not judged before the clock tree.
    * - lane_pair-r13
      - partition, same RTL, ECO of two rounds and two more
      - GDS, ECO, sign-off
-     - PAIR_SETUP
-     - PAIR_TNS
-     - PAIR_HOLD
+     - +0.161 (sign-off)
      - 0
-     - PAIR_DRC
-     - PAIR_AREA
+     - +0.056 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,669 with decap
      - `eco.rst`
    * - top-e2, top-e3, top-e4
      - top, chains linked by placement, layer adjustments
@@ -241,13 +241,13 @@ and hold is not judged before the clock tree.
      - `top_scan_order.rst`
    * - top-r7
      - top, new RTL, chains by placement, ECO
-     - TOP_STAGE
-     - TOP_SETUP
-     - TOP_TNS
-     - TOP_HOLD
+     - GDS, merged and filled, ECO stopped, sign-off of the base database (fail)
+     - -2.147 (sign-off)
+     - -73.0
+     - -0.056 (sign-off)
      - 0 after 14 rounds
-     - TOP_DRC
-     - TOP_AREA
+     - 0 (router), 0 antenna
+     - 351,244 with decap
      - `top_scan_order.rst`, `eco.rst`
    * - netlist-checks
      - both
@@ -272,8 +272,8 @@ and hold is not judged before the clock tree.
 
 The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
-``hstx_top_route.png`` show the routed partition of run lane_pair-r10 and the routed top
-of run top-r6, drawn by ``scripts/route_image.tcl`` without the TopMetal
+``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
+the routed top of run top-r7 before its ECO, drawn by ``scripts/route_image.tcl`` without the TopMetal
 grid. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

@@ -205,3 +205,27 @@ Not checked
 - The forced read data of a stuck bit case follows the model's register 5.2 ns late,
   not by the annotated arc.
 - The signoff command's gatesim was not run again. Its result comes from top-r6.
+
+On lane_pair-r13 and top-r7
+---------------------------
+
+The same targets ran on the next databases at the slow corner: the partition after its
+ECO, and the top's base database of top-r7, whose ECO was stopped (``make
+scan-shift-final`` and ``make mbist-netlist`` with TOP_ECO_RESULTS set to the base
+results):
+
+=========================================  =============================================
+Check                                      Result
+=========================================  =============================================
+Partition scan, 4 chains                   PASS
+Top scan chains 0, 1, 2 and 4              PASS
+Top scan chain 3 (606 flops, lane_clk)     35 of 72 bits mismatch, FAIL
+16 partition chains through the top        PASS
+MBIST, good macros                         PASS, mbist_fail low
+MBIST, both stuck-bit cases                mbist_fail raised, as expected
+=========================================  =============================================
+
+Chain 3's misses match the shift hold that sign-off and flat timing report on top-r7
+(-0.69 ns flat at the fast corner). The MBIST setup miss of top-r6 is gone. The bench
+now drives the design's control inputs from a module process, and sign-off's gatesim
+passes at the top (24 of 24 on top-r7), so the AXI trace above no longer applies.

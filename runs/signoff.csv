@@ -15,20 +15,20 @@ hstx_lane_pair,setup_slack_ns,0.160624
 hstx_lane_pair,synth_cells,7614
 hstx_lane_pair,timed_endpoints,20829
 hstx_lane_pair,wire_length_um,1.33376e+06
-hstx_top,bench_peak_end_ns,39658.8
-hstx_top,bench_peak_start_ns,37055.5
+hstx_top,bench_peak_end_ns,332830
+hstx_top,bench_peak_start_ns,330226
 hstx_top,bench_pulse_latency_cycles,8
-hstx_top,bench_video_accept_pct,97.86
-hstx_top,cell_area_um2,311157
+hstx_top,bench_video_accept_pct,94.03
+hstx_top,cell_area_um2,330237
 hstx_top,core_area_um2,6.70395e+06
 hstx_top,die_area_um2,6.74973e+06
-hstx_top,excepted_endpoints,2142
+hstx_top,excepted_endpoints,2174
 hstx_top,exceptions,13
-hstx_top,hold_slack_ns,-1.54128
+hstx_top,hold_slack_ns,-1.51325
 hstx_top,max_delays_ns,33.6
 hstx_top,period_ns,7.272
-hstx_top,power_mw,174.983
-hstx_top,setup_slack_ns,-12.4308
-hstx_top,synth_cells,6522
+hstx_top,power_mw,165.283
+hstx_top,setup_slack_ns,-2.14742
+hstx_top,synth_cells,6582
 hstx_top,timed_endpoints,19484
-hstx_top,wire_length_um,2.24319e+06
+hstx_top,wire_length_um,2.05205e+06

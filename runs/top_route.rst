@@ -86,3 +86,49 @@ nets from the strip into the partitions and the reset fan-out from u_mbist.func_
 far longer than their estimates at global route, where repair read -1.73 ns. Detailed
 routing in the band above the west descriptor macro detours them, and nothing repairs
 them after routing.
+
+Run top-r7 (new RTL, chains linked by placement)
+------------------------------------------------
+
+The top's RTL with the host message pipeline, the functional reset registers and the
+per-beat room rule, with its scan chains linked by placement (``top_scan_order.rst``),
+global routing without -allow_congestion, and 6 threads. Its flow ran on the views of
+the placed partition of lane_pair-r10 (a copy in ``build/pair_views_r10``), because the
+partition's ECO was still running, and its GDS merge took the partition of
+lane_pair-r13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r6
+     - top-r7
+   * - Global route
+     - no overflow after 31 rounds, -allow_congestion
+     - no overflow after 14 rounds
+   * - Setup after global-route repair, both corners (ns)
+     - -1.733
+     - -0.182 (u_tracker.timer[9])
+   * - Detailed route
+     - stopped at the 20th iteration
+     - no violation after 13 iterations, then two rounds of antenna repair (215 and
+       21 diodes), each routed again to no violation, 123 minutes in all
+   * - Final report, flow (ns)
+     - WNS -10.89, TNS -302.41
+     - WNS -1.76, TNS -52.11
+   * - Longest routed nets
+     - 7.3 mm (fb_out, pair_live_data)
+     - 3.9 mm (scan_in_4), the longest functional net 3.4 mm
+
+Hold repair after the tree read -1.59 ns into ``u_regs.s_axil_rdata[1]`` with both
+corners loaded, and +0.25 ns with the fast corner alone: the divided AXI clock takes the
+slow corner's latency up to its divider at the fast corner too. The flow inserted 2,905
+hold buffers in all, part of them on such paths.
+
+The ECO stage was started on this database and stopped. Its extraction read setup
+-2.15 ns (``pair_live_data[52]``, ``u_tracker.timer[16]``) and the AXI read data at
+-1.89 ns; repair reached -1.72 ns with 349 cells sized, 721 nets were routed again,
+and the detailed router stood at 57 violations at its 9th iteration after 20 minutes,
+with each iteration taking over 6 minutes. So that the top could be judged in this
+pass, sign-off ran on the base database (``signoff run signoff/hstx_top.toml -D
+variant=base``), and the committed flow's ECO result for the top is not yet known.

@@ -11,108 +11,115 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Partition after routing](runs/hstx_lane_pair_route.png)
 
-The design is **not signed off**. Both levels have been taken from the RTL to the merged
-GDS with fill in the build, and the sign-off command has judged each level in full: the
-partition is open on three checks, and the routed top still fails on timing, slew and
-capacitance, as its long nets were not repaired after routing. Every open item is listed
-below and in `signoff/pending`.
+The partition is signed off: `signoff run` gives SIGNOFF PASS for `hstx_lane_pair` on
+run lane_pair-r13. The top is **not signed off**: its sign-off run on top-r7 fails on setup (-2.15 ns), hold (-0.056 ns), slew, capacitance and fanout, clock pin slew and port skew, because the top's ECO stage was stopped before it finished, and on the macros and lvs checks, because top-r7 was routed on the views of an earlier partition run whose pins have since moved. Every open item is
+listed below and in `signoff/pending`.
 
 ![Top after routing](runs/hstx_top_route.png)
 
-**RTL freeze.** The RTL is frozen at commit 3c31529. From there on an RTL change needs a
-reason from a report, a review row or a failing test, given in its commit message.
+**RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
+its reason from a report, a review row or a failing test in its commit message: the
+registered FIFO head (partition setup), the host message pipeline and the functional
+reset registers (top setup and recovery), and buffer room checked for each beat (video
+acceptance at the specification's acknowledgment delay).
 
 ## Targets
 
-Partition figures come from the sign-off command's run on lane_pair-r10 (the flow of
-commit 7ee25ea with the fill of commit d248d33), and top figures from its run on top-r6
-(the top flow of commit d248d33, except that its clock tree and global route stages ran
-with a hold margin of 0.05 ns and no capacitance margin, and that detailed routing was
-stopped at its 20th iteration without the antenna repair after it). The top's flat
-figures come from `make flat-timing` on both runs' sign-off outputs. Runs are recorded in
-[runs/](runs/README.rst), the sign-off verdicts in runs/signoff_first.rst.
+Partition figures come from the sign-off command's run on lane_pair-r13, at commit
+0308222 (the partition flow with two ECO rounds, and two more rounds on the same database
+that put back the metal fill and the decap cells, see runs/eco.rst). Top figures come
+from its run on top-r7 (the top flow of commit 8776d94 on 6 threads, placed and routed on the views of lane_pair-r10 while the partition's ECO ran; its own ECO was stopped in detailed routing, so sign-off judged the database before it with `-D variant=base`, see runs/top_route.rst). The top's flat figures come from `make flat-timing` on both runs' sign-off outputs, and the final-netlist simulations from `make scan-shift-final` and `make mbist-netlist` on the same databases. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Video accepted without resends | at least 15 of 16 cycles (93.75%) | 97.86% | bench test=workload | met |
+| Video accepted without resends | at least 15 of 16 cycles (93.75%) | 94.03% on the worst line length, acknowledgments at the specified 388 cycles | bench test=workload | met |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | WNS -0.548 ns, 7 endpoints (FIFO head to merge register) | lane_pair-r10 sign-off | open |
-| Hold, fast corner, partition | 50 ps uncertainty | WNS -0.014 ns, 2 macro data inputs | lane_pair-r10 sign-off | open |
-| Setup, slow corner, top | as above | WNS -12.43 ns (242 endpoints), recovery -2.39 ns; flat across the hierarchy -12.48 ns, -4.78 ns on the worst boundary path | top-r6 sign-off, flat timing | open |
-| Hold, fast corner, top | as above | WNS -0.24 ns at the slow corner on two descriptor BIST pins; flat -0.097 ns (func), -0.79 ns (shift) | top-r6 sign-off, flat timing | open |
-| Insertion delay at the boundary | skew within the port budgets | top port registers 2.42 to 2.89 ns mean, partition port registers 2.87 to 2.97 ns mean, 0.07 to 0.54 ns apart (slow corner) | flat timing | reported |
-| Modes func, shift, mbist | timed at every corner | all three timed at slow, typical and fast in the partition's sign-off | lane_pair-r10 | met in constraints, open in slack |
-| Outline | 2:1 rectangle | 3,674.16 x 1,837.08 um | top-r6 | met |
-| Partition utilization | 52% | 52.6% after placement, 57.7% after routing with the tree, repair and decap | lane_pair-r10 | met |
-| Channels between partitions | at most 40 um | 39.84 um | top-r6 | met |
-| Static IR drop, partition share | 0.5% | 0.031% (sign-off, workload power 35.0 mW) | lane_pair-r10 | met |
-| Static IR drop, top share | 1.1% | 0.41% at the workload's power (175 mW), six taps a rail on TopMetal2 | top-r6 sign-off | met |
-| Antenna | no violation | 0 in the partition; 93 nets at the top (repair after routing skipped in top-r6) | lane_pair-r10, top-r6 | open at the top |
-| Decap | at least 5% of cell area | 6.00% in both levels | lane_pair-r10, top-r6, `make *-physical` | met |
-| Spare cells | a group within 150 um of every instance | at most 121.7 um in the partition, 126.7 um at the top | lane_pair-r10, top-r6, `make *-physical` | met |
-| Fill | density rules at both levels | partition: Activ 36.6%, Metal1 to Metal5 40.0%; top cell: Activ 35.9%, metals 37.4 to 38.4%; the kit's density rules pass at both levels | lane_pair-r10, top-r6 | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules) and LVS clean; merged GDS: density passes, DRC finds TopVia2 width and space markers (970 and 3,628) where the top's straps land on the partitions' supply pins, and LVS finds only the two router shorts | lane_pair-r10, top-r6 | met at the partition, open at the top |
-| Size | about 78,000 cells, 18 SRAMs | 15,405 placed cells in each partition and 16,013 at the top after routing (77,633 in all); 18 SRAMs | lane_pair-r10, top-r6 | met |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.161 ns, every mode | lane_pair-r13 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.056 ns | lane_pair-r13 sign-off | met |
+| Setup, slow corner, top | as above | -2.147 ns, 145 endpoints (the centre's slot fan-out to the four slices); top-r6 read -12.43 ns | top-r7 sign-off | open |
+| Hold, top | as above | -0.056 ns at the fast corner on the descriptor macros' A_REN, -0.040 ns at the slow corner on A_DIN; output hold -1.51 ns to scan_out_1 in shift | top-r7 sign-off | open |
+| Flat timing across the hierarchy | every mode, slow and fast | func and mbist setup -2.22 ns, hold -0.094 ns; shift hold -0.69 ns; worst boundary paths setup -0.12 ns (lane reset recovery into u_pair3) and hold +0.153 ns; partition port registers -0.13 to +0.33 ns from the top's mean (slow) | flat timing | open |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.114 ns; top 312 ps on 8 pins, port skew 0.520 ns on 12 host pin registers | lane_pair-r13, top-r7 sign-off | met in the partition, open at the top |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,700 um2 | top-r7 | met |
+| Partition utilization | 52% | 52.6% after placement, 57.9% after routing with the tree, repair and decap | lane_pair-r13 | met |
+| Channels between partitions | at most 40 um | 39.84 um | top-r7 | met |
+| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r13 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.418% (VDD), 0.358% (VSS) at the workload's power (165 mW), six taps a rail on TopMetal2 | top-r7 sign-off | met |
+| Antenna | no violation | 0 in the partition; 0 at the top (sign-off's antenna check) | lane_pair-r13, top-r7 | met |
+| Decap | at least 5% of cell area | 6.00% in the partition; 5.98% at the top | `make *-physical` | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition; 126.1 um at the top | `make *-physical` | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS; the kit's density rules pass on the merged, filled top GDS | lane_pair-r13, top-r7 | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules) and LVS clean; merged top: DRC finds only TopVia2 cut width and space markers (970 and 3,628) where straps meet rails over the partitions' supply columns, fixed in the flow since and not yet judged; LVS finds 145 partition pins that moved since the views the top was routed on | lane_pair-r13, top-r7 | met at the partition, open at the top |
+| Size | about 78,000 placed cells, 18 SRAMs | 90,738 placed cells and 18 SRAMs (see below) | lane_pair-r13, top-r7 | reported |
+
+Cell counts, standard cells without fillers:
+
+| Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
+|---|---|---|---|
+| hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,983 | 1,496, 448, 195, 450, 1,904, 3,699 |
+| hstx_top, own cells | 6,582 (5,996 without buffers and ties) | 18,806 | 827, 2,905, 1,697, 1,270, 1,654, 1,483 |
+
+Synthesized counts are from sign-off's size check, placed counts from the routed
+databases read with odb. Ties are counted among the placed cells because every flop of
+the kit has a reset pin and a flop without a reset takes a tie cell. The placed total is
+4 x 17,983 + 18,806.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface description and review table in doc/.
-- Two protocol models of the acknowledgment and replay rules (`make model`), which passed.
-- Full RTL of both levels at full size, frozen, with the scan chain ends declared in the RTL.
-- Self-checking testbench of twelve runs with a reference model; design, bench, coverage
-  and mutants pass at both levels in CI (partition: lines 99.0%, branches 98.7%, mutants
-  93.3%, control mutants 80.0%).
-- Constraints for func, shift and mbist at both levels, and a flow file that frees
-  scan_en for hold repair on the shift paths.
-- Both levels from synthesis to GDS in the build: scan chains (4 in each partition, 5 of
-  the top's own and 16 passing through the partitions at the top), clock trees with the
-  port budgets read again after them, repair at the slow and fast corners, spare groups,
-  antenna diodes at the partition edges, decap before detailed routing, routing, fill
-  cells and GDS.
-- The partition's whole sign-off run: 24 checks pass, among them equiv, gatesim,
-  crossings, electrical, routing, antenna, grid, power, ir and lvs.
-- The project's own checks: the four-state simulation and scan shift through every chain
-  on the placed netlists in CI and on the final partition netlist, the MBIST simulation
-  over all 18 macros with two stuck-bit cases, flat timing across the hierarchy, and the
-  physical checks (utilization, channels, decap share, spare-cell distance). Each is seen
-  to fail on its bad inputs.
+- Specification, interface description and review table in doc/, with the rows of
+  two later reviews (the registered FIFO head and the per-beat room rule).
+- Two protocol models of the acknowledgment and replay rules (`make model`), which pass
+  with the per-word room rule.
+- Full RTL of both levels at full size, with the scan chain ends declared in the RTL.
+- Self-checking testbench of twelve runs with a reference model: the workload at the
+  specification's acknowledgment delay on its line lengths, and a resend with a full
+  buffer that closes the packet under way. Design, bench, coverage and mutants pass at
+  both levels in CI; hstx_axil_regs is back in the mutation draw.
+- The partition from RTL to a signed-off, filled GDS: SIGNOFF PASS with 29 checks
+  (lane_pair-r13).
+- An ECO stage on the routed database at both levels, repairing on the kit's extraction
+  (runs/eco.rst).
+- The top's scan chains linked by placement, which ended the die-wide nets of top-r6 and
+  lets global routing finish without -allow_congestion (runs/top_scan_order.rst).
+- The top's sign-off on top-r7 passes gatesim (24 of 24, once the bench drives the
+  design's control inputs from a module process), antenna, routing, structure,
+  crossings, equiv, rtl, bench, coverage, mutants, grid, ir and power. The host message
+  pipeline and the functional reset registers took setup from -12.43 to -2.15 ns and
+  removed the recovery misses of top-r6.
+- Final-netlist scan shift and MBIST simulations run with SDF delays
+  (runs/netlist_sims.rst).
 
 Open:
 
-- Partition timing: the FIFO head path (setup -0.548 ns at sign-off, 0.5 ns worse than
-  the flow reads it), two hold endpoints at macro data inputs (-0.014 ns) and one clock
-  pin's slew at the typical corner (178 ps against 150 ps). An ECO stage on the routed
-  database is next. A one-hot FIFO select was tried and did not route (runs/lane_pair_route.rst).
-- The sign-off rtl check proves only 617 of 3,022 partition registers against the RTL:
-  the FIFO entries, the encoder's code registers and the CRC find no partner, and 69 flops
-  lost their names in synthesis. equiv and gatesim pass on the same netlist.
-- Fill: the flow's metal fill leaves the kit's global density rules unmet (Activ and
-  Metal1 to Metal5 at 35%, and 800 um windows of Metal2 and Metal3 at 25%).
-- The top's sign-off verdict is FAIL with 19 checks passed (goals, rtl, equiv, bench,
-  coverage, mutants, ir among them); its failing checks are listed here and in
-  `signoff/pending`.
-- The top after routing: setup (-12.43 ns), recovery, slew (up to 13.9 ns) and
-  capacitance (up to 1,595 fF on the nets from the strip into the partitions), two router
-  shorts and 93 antenna nets left by a detailed route stopped at its 20th iteration, and
-  port skew on nine host-message registers. Repair after routing and the full antenna
-  loop are next. The structure and crossings checks failed in that run for want of
-  [[allow]] entries (constant response bits, ignored host and AXI bits) and reset
-  [[crossing]] entries; both pass with them (`signoff run --only structure,crossings` on
-  the same database).
-- The top's TopVia2 arrays on the partitions' supply pins break the kit's cut width and
-  space rules (TV2.a and TV2.b).
-- gatesim at the top fails on the AXI handshake in every run, which is taken as the
-  simulator's one-edge delay of flattened registers on the gated AXI clock (a 'tool:' row).
-- On the final top netlist, the scan shift of the top's own lane and AXI chains and the
-  MBIST simulation with good macros fail in zero-delay Icarus runs, while the same checks
-  pass on the placed netlists; a race behind the clock tree is suspected and not traced.
-- Nine surviving mutants that the bench cannot see at the ports (runs/mutants.rst); the
-  MBIST compare mutant is caught by the MBIST netlist simulation's stuck-bit cases but
-  not by the bench. The partition's compare does not flag unknown read data.
-- `hstx_axil_regs` is simulated as written in the mutation check, because the simulator
-  delays its flattened registers on the gated clock by an edge (runs/mutants.rst).
+- The top is not signed off (runs/top_route.rst). Its ECO stage was stopped in detailed
+  routing after 20 minutes on one iteration, so sign-off judged the database before it:
+  setup -2.147 ns on the centre's slot fan-out to the four slices, hold -0.056 ns on
+  the descriptor macros' inputs, output hold in shift, slew, capacitance and fanout,
+  clock pin slew at the typical corner and port skew on the host pin registers. The
+  ECO's first round had repaired setup to -1.72 ns only before rerouting, so the slot
+  fan-out needs a register stage in each slice as well.
+- top-r7 was placed and routed on the partition views of lane_pair-r10 while the
+  partition's ECO ran, and the partition's pins moved in lane_pair-r13: sign-off's macros
+  check finds 146 pin differences and lvs 145 pins without Metal4 under the top's
+  connection. `make signoff` builds the top on the final views, which has not been run
+  yet.
+- DRC at the top: TopVia2 width and space (970 and 3,628 markers) where a strap ends
+  on its rail over a partition's supply column. The arrays are merged per net and
+  column since commit d699651, which the kit's deck has not yet judged.
+- Own checks on the final netlists: the scan shift of the top's own chain 3 fails at
+  the slow corner with delays (a shift hold miss that sign-off also reports), every
+  other chain of both levels passes; the MBIST simulation with delays passes on the final netlists of both levels, with both stuck-bit cases caught; flat timing fails as the top's
+  sign-off does (func and mbist setup -2.22 ns, shift hold -0.69 ns).
+- The placed total is 90,738 cells against the planned 78,000. Hold buffers (2,905 at
+  the top, part of them for hold that only the flow's two-corner session reads),
+  ties, spares, diodes and decap make up the difference; the logic is at full size.
+- `make signoff` has not been run whole in one go.
+- Bench weaknesses: no run fills the buffer in the middle of a packet except the resend
+  case, so the beat limit rests on that case and the protocol model; the general
+  checker does not judge the 16-cycle close. Surviving mutants are listed in
+  runs/mutants.rst.
 
 ## Use
 
@@ -124,25 +131,27 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 11 minutes on a clean clone of commit 7e17e9a.
+of the placed netlists. It passed in 16 minutes on a clean clone of commit 0308222,
+beside a top flow run on 6 threads.
 
-`make signoff` builds both levels from a clean checkout to GDS (the top on the routed
-partition's views), runs the sign-off command on each level in full, and then the
-project's own checks on the final netlists and databases. It takes several hours. It has
-not yet been run whole in one go: the figures above come from its steps run one by one,
-and top-r6's detailed route was stopped at its 20th iteration, which the committed flow
-does not do.
+`make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
+the views of the partition after its ECO), runs the sign-off command on each level in
+full, and then the project's own checks on the final netlists and databases. It takes
+several hours and has not yet been run whole in one go. The figures above come from its
+steps run one by one in the build, and runs/README.rst says where a run differed from the
+committed flow.
 
 | Target | What it does |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs all twelve runs |
-| `make model` | runs the protocol models with rumur (about 4 minutes) |
+| `make model` | runs the protocol models with rumur (about 5 minutes) |
 | `make lane_pair-final`, `make top-final` | each level's flow to GDS |
-| `make lane_pair-final-views` | the routed partition's LEF and Liberty views, one corner a session |
-| `make xcheck-final`, `make scan-shift-final`, `make mbist-netlist` | netlist simulations of the final netlists |
+| `make lane_pair-eco`, `make top-eco` | each level's ECO stage on its routed database |
+| `make lane_pair-final-views` | the partition's LEF and Liberty views after its ECO, one corner a session |
+| `make xcheck-final`, `make scan-shift-final`, `make mbist-netlist` | netlist simulations of the final netlists, the last two with SDF delays |
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
 | `make lane_pair-physical`, `make top-physical` | utilization, channels, decap share and spare-cell distance |
-| `make physical-cases`, `make flat-timing-cases`, `make scan-shift-cases` | the checks on their bad inputs |
+| `make physical-cases`, `make flat-timing-cases`, `make scan-shift-cases`, `make sdf-cases` | the checks on their bad inputs |
 
 ## Tools
 
