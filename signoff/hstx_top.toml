@@ -3,10 +3,14 @@ design = "designs/hstx_top.json"
 patience = 4
 related_clocks = [["lane_clk", "axil_clk", "s_axil_aclk"]]
 
+# The flow variant judged: eco after the ECO stage, base when the ECO has not run.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/hstx_top/results/ihp-sg13g2/hstx_top/base/1_2_yosys.v"
-odb = "build/hstx_top/results/ihp-sg13g2/hstx_top/eco/6_final.odb"
-gds = "build/hstx_top/results/ihp-sg13g2/hstx_top/eco/6_final_filled.gds"
+odb = "build/hstx_top/results/ihp-sg13g2/hstx_top/$variant/6_final.odb"
+gds = "build/hstx_top/results/ihp-sg13g2/hstx_top/$variant/6_final_filled.gds"
 
 # MODES
 [[mode]]
