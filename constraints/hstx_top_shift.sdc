@@ -38,11 +38,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# Both clocks come in phase from the tester while shifting, so they are timed together
-# here and a chain end needs no word on which chain it serves.
+# Both clocks come in phase from the tester while shifting. Each port gets a budget from
+# the lane registers' mean clock arrival, and the pass-through's ports, scan_en and the
+# chain ends also get one from the pass-through registers', as in operation.
 source /opt/signoff/sdc.tcl
 set lane_outside [at_mean_arrival lane_clk]
 set axil_outside [at_mean_arrival s_axil_aclk]
+set fb_outside [at_mean_arrival fb_clk]
 
 set reset_names {lane_rst_n por_rst_n s_axil_aresetn fb_rst_n}
 set lane_inputs {}
@@ -65,10 +67,40 @@ set_output_delay {*}$lane_outside -min 0.0 $lane_outputs
 
 set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set fb_ports [get_ports {fb_in[*] fb_out[*] scan_en scan_in_* scan_out_*}]
+set fb_inputs {}
+set fb_outputs {}
+foreach port $fb_ports {
+  if {[get_property $port direction] eq "input"} {
+    lappend fb_inputs $port
+  } else {
+    lappend fb_outputs $port
+  }
+}
+set_input_delay {*}$fb_outside -add_delay -max 10.0 $fb_inputs
+set_input_delay {*}$fb_outside -add_delay -min 0.0 $fb_inputs
+set_output_delay {*}$fb_outside -add_delay -max 10.0 $fb_outputs
+set_output_delay {*}$fb_outside -add_delay -min 0.0 $fb_outputs
+
 set_input_delay {*}$axil_outside -max 10.0 $axil_inputs
 set_input_delay {*}$axil_outside -min 0.0 $axil_inputs
 set_output_delay {*}$axil_outside -max 10.0 $axil_outputs
 set_output_delay {*}$axil_outside -min 0.0 $axil_outputs
+
+# CROSSINGS
+# No register path joins the pass-through to the lane or AXI registers, and each chain
+# stays within one clock family, so the only paths between the families run through the
+# ports above. A port's path from one family's budget into a flop of the other is bounded
+# as a plain path of one shift period, and its hold is checked against the budget of the
+# flop's own family. Without this, the pass-through chain's end was held to the lane
+# registers' mean arrival, 2.2 ns after the pass-through's (run top-r7, -1.51 ns on
+# scan_out_1).
+set fb_clocks [get_clocks fb_clk]
+set lane_clocks [get_clocks {lane_clk axil_clk s_axil_aclk}]
+set_max_delay 40.0 -ignore_clock_latency -from $fb_clocks -to $lane_clocks
+set_max_delay 40.0 -ignore_clock_latency -from $lane_clocks -to $fb_clocks
+set_false_path -hold -from $fb_clocks -to $lane_clocks
+set_false_path -hold -from $lane_clocks -to $fb_clocks
 
 # RESETS
 set reset_inputs [get_ports $reset_names]

@@ -304,7 +304,9 @@ Video and packet issue
 
 ``hstx_video_in`` registers each beat and splits it into four 64-bit slices,
 one above each partition. The framer takes a beat only in a slot in which the
-scheduler issues the live word for it. The scheduler issues one slot a cycle
+scheduler issues the live word for it. Each slice register has its own copy of
+the take flag and of the skid buffer's read pointer, so the select of its 64
+bits is driven from beside the slice. The scheduler issues one slot a cycle
 to all eight lanes in lockstep, carrying idle, a live word or a replay word.
 Every live or replay slot spends a credit.
 

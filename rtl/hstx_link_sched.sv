@@ -21,7 +21,6 @@ module hstx_link_sched
   output logic        slot_first,
   output logic        slot_last,
   output logic [8:0]  slot_addr,
-  output logic        slot_payload,
   output logic [31:0] slot_word
 );
 
@@ -73,14 +72,12 @@ module hstx_link_sched
       slot_first <= 1'b0;
       slot_last <= 1'b0;
       slot_addr <= '0;
-      slot_payload <= 1'b0;
     end else begin
       slot_live <= live_grant;
       slot_replay <= replay_grant;
       slot_first <= start | replay_first;
       slot_last <= commit | (replay_left == 8'd1);
       slot_addr <= replay_active ? replay_addr : write_addr;
-      slot_payload <= take;
     end
 
   always_ff @(posedge clk)

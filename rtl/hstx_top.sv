@@ -93,7 +93,7 @@ module hstx_top
   logic        slot_first;
   logic        slot_last;
   logic [8:0]  slot_addr;
-  logic        slot_payload;
+  logic [PAIRS-1:0] slice_take;
   logic [31:0] slot_word;
   logic        msg_word_valid;
   logic [15:0] msg_word_data;
@@ -204,7 +204,7 @@ module hstx_top
     .head_user    (head_user),
     .head_bytes   (head_bytes),
     .take         (take),
-    .slot_payload (slot_payload),
+    .slice_take   (slice_take),
     .slice_data   (slice_data)
   );
 
@@ -256,7 +256,6 @@ module hstx_top
     .slot_first    (slot_first),
     .slot_last     (slot_last),
     .slot_addr     (slot_addr),
-    .slot_payload  (slot_payload),
     .slot_word     (slot_word)
   );
 
@@ -445,9 +444,19 @@ module hstx_top
     assign pair_slot[k] = slot;
     assign pair_credit[k] = credit;
 
+    // The slice's own copy of the take flag selects between the video beat
+    // and the framer's word. One register in the centre drove all 256
+    // selects and missed setup by 2.1 ns across the strip.
+    (* keep *)
+    always_ff @(posedge lane_clk or negedge func_reset_n)
+      if (!func_reset_n)
+        slice_take[k] <= 1'b0;
+      else
+        slice_take[k] <= take;
+
     (* keep *)
     always_ff @(posedge lane_clk) begin
-      pair_live_data[k] <= slot_payload ? slice_data[64*k +: 64] : {2{slot_word}};
+      pair_live_data[k] <= slice_take[k] ? slice_data[64*k +: 64] : {2{slot_word}};
       pair_msg_data[k] <= msg_word_data;
     end
 

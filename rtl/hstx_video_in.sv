@@ -14,8 +14,8 @@ module hstx_video_in
   output logic         head_last,
   output logic         head_user,
   output logic [5:0]   head_bytes,
-  input  logic         take,          // framer takes the head beat
-  input  logic         slot_payload,  // the same take, one cycle later at the slices
+  input  logic         take,        // framer takes the head beat
+  input  logic [PAIRS-1:0] slice_take,  // the same take, one cycle later in each slice
   output logic [255:0] slice_data
 );
 
@@ -27,10 +27,10 @@ module hstx_video_in
   logic [31:0]  byte_valid;
   logic [255:0] beat_mask;
 
-  logic       write_ptr;
-  logic       read_ptr;
-  logic       slice_ptr;
-  logic [1:0] count;
+  logic             write_ptr;
+  logic             read_ptr;
+  logic [PAIRS-1:0] slice_ptr;
+  logic [1:0]       count;
   logic [1:0] count_next;
 
   logic [ENTRIES-1:0] entry_last;
@@ -63,14 +63,21 @@ module hstx_video_in
     if (!rst_n) begin
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
-      slice_ptr <= 1'b0;
       count <= '0;
     end else begin
       write_ptr <= write_ptr ^ accept;
       read_ptr <= read_ptr ^ take;
-      slice_ptr <= slice_ptr ^ slot_payload;
       count <= count_next;
     end
+
+  // Each slice keeps its own copy of the read pointer, so that the entry
+  // select is driven from beside the slice rather than across the strip.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      slice_ptr <= '0;
+    else
+      slice_ptr <= slice_ptr ^ slice_take;
 
   assign count_next = count + 2'(accept) - 2'(take);
 
@@ -91,7 +98,9 @@ module hstx_video_in
   // The slices read an entry a cycle after the framer has freed it, from the
   // registered slot. A new beat may be written into that entry at the same
   // edge, which is safe because the slice register still takes the old value.
-  assign slice_data = entry_data[slice_ptr];
+  always_comb
+    for (int k = 0; k < PAIRS; k++)
+      slice_data[64*k +: 64] = entry_data[slice_ptr[k]][64*k +: 64];
 
   // READY
   always_ff @(posedge clk or negedge rst_n)

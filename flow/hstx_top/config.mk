@@ -141,6 +141,11 @@ export CTS_BUF_DISTANCE = 100
 # so the top's repair keeps the same margin.
 export HOLD_SLACK_MARGIN = 0.15
 export CAP_MARGIN = 30
+# Slew and setup keep a margin at global route, since detailed routing lengthened the
+# strip's long nets past their estimates in run top-r7 (41 pins over the slew limit and
+# -1.76 ns after routing against -0.18 ns at global route).
+export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
@@ -167,4 +172,4 @@ export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_SLEW_PS = 140
 # Hold towards the divided AXI clock is left to sign-off in the ECO (see eco.tcl).
-export ECO_HOLD_UNREAD_CLOCKS = axil_clk
+export ECO_HOLD_UNREAD_CLOCKS = axil_clk s_axil_aclk

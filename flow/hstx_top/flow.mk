@@ -1,6 +1,6 @@
 TOP_WORK = build/hstx_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/hstx_top/base
-TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/hstx_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=6
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/hstx_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=8
 
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-fill
 
@@ -21,13 +21,19 @@ top-check: top-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level top \
 	  --odb $(TOP_RESULTS)/3_place.odb --config flow/hstx_top/config.mk
 
+# Hold towards the divided AXI clock is repaired in a session of its own with the fast
+# corner alone (hold_fast.tcl), whose database then stands in for the tree's.
 top-cts:
 	$(TOP_FLOW) cts
+	if [ ! -f $(TOP_RESULTS)/4_2_hold.odb ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_RESULTS)/4_2_hold.odb ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/hstx_top/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
+	  cp $(TOP_RESULTS)/4_2_hold.odb $(TOP_RESULTS)/4_cts.odb; \
+	fi
 
-top-route:
+top-route: top-cts
 	$(TOP_FLOW) route
 
-top-final:
+top-final: top-route
 	$(TOP_FLOW) finish
 
 # ECO
