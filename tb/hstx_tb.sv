@@ -77,10 +77,13 @@ module hstx_tb;
   real lane_period = 7.272;
   logic lane_clk = 1'b0;
   logic fb_clk = 1'b0;
-  logic lane_rst_n = 1'b0;
-  logic por_rst_n = 1'b0;
-  logic fb_rst_n = 1'b0;
-  logic s_axil_aresetn = 1'b0;
+  // The resets start high and fall 1 ns later, ahead of the first clock edge. Without that
+  // falling edge, flops with an asynchronous reset keep their power-up state until the first
+  // clock edge, and a netlist run that starts them at random reads checks on that state.
+  logic lane_rst_n = 1'b1;
+  logic por_rst_n = 1'b1;
+  logic fb_rst_n = 1'b1;
+  logic s_axil_aresetn = 1'b1;
   longint cycle = 0;
   longint axil_cycle = 0;
 
@@ -217,6 +220,11 @@ module hstx_tb;
 
   drive_t drive = '0;
   event drive_changed;
+
+  initial begin
+    #1.0;
+    -> drive_changed;
+  end
 
   always @(drive_changed) begin
     lane_rst_n = drive.lane_rst_n;

@@ -50,7 +50,28 @@ proc typical_slew {pin} {
   return $worst
 }
 
+# A driver that is already the largest gets a second buffer placed among its clock
+# pins over the bound instead. In run top-r13 the tree left one register 1 mm away on a
+# trunk net (273 ps at the typical corner).
+proc relay_clock_pins {net iterms index} {
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $iterms {
+    set xy [$iterm getAvgXY]
+    set x [expr {$x + [lindex $xy 1]}]
+    set y [expr {$y + [lindex $xy 2]}]
+    lappend pins [sta::find_pin [$iterm getName]]
+  }
+  set count [llength $iterms]
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    -location $location -buffer_name eco_clock_relay_$::env(ECO_ROUND)_$index
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+}
+
 set clock_slew_limit [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-3}]
+set relays 0
 foreach round {1 2 3 4} {
   set resized 0
   set pins 0
@@ -61,6 +82,7 @@ foreach round {1 2 3 4} {
     }
     set driver ""
     set worst 0.0
+    set over {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
         set driver [$iterm getInst]
@@ -69,7 +91,11 @@ foreach round {1 2 3 4} {
         if {$pin eq ""} {
           utl::error FLW 971 "no timing pin for [$iterm getName]"
         }
-        set worst [expr {max($worst, [typical_slew $pin])}]
+        set slew [typical_slew $pin]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $clock_slew_limit} {
+          lappend over $iterm
+        }
         incr pins
       }
     }
@@ -84,7 +110,10 @@ foreach round {1 2 3 4} {
     }
     set bigger [dict get {1 2 2 4 4 8 8 16 16 16} $size]
     if {$bigger == $size} {
-      puts "ECO: clock net [$net getName] slew [format %.0f [expr {$worst * 1e3}]] ps, driver $master is the largest"
+      puts "ECO: clock net [$net getName] slew [format %.0f [expr {$worst * 1e3}]] ps, driver $master is the largest, [llength $over] pins relayed"
+      relay_clock_pins $net [lrange $over 0 7] $relays
+      incr relays
+      incr resized
       continue
     }
     puts "ECO: clock net [$net getName] slew [format %.0f [expr {$worst * 1e3}]] ps, $master to $family$bigger"
