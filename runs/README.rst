@@ -249,6 +249,56 @@ and hold is not judged before the clock tree.
      - 0 (router), 0 antenna
      - 351,244 with decap
      - `top_scan_order.rst`, `eco.rst`
+   * - top-r8
+     - top, views of lane_pair-r13, AXI clock out of the flow's hold repair
+     - global route (flow)
+     - -2.83
+     - n/a
+     - -3.51
+     - 0
+     - not run
+     - n/a
+     - `top_hold_clock.rst`
+   * - top-r9
+     - top, one-corner hold session, leaf relays
+     - global route (flow)
+     - -0.49
+     - -7.9
+     - -0.23
+     - 0
+     - not run
+     - n/a
+     - `top_hold_clock.rst`
+   * - top-r10
+     - top, per-slice take flag on the slice reset
+     - global route (flow, stopped)
+     - -3.43
+     - -171.5
+     - -3.52
+     - 0
+     - not run
+     - n/a
+     - `top_hold_clock.rst`
+   * - top-r11
+     - top, as top-r10 with the port step of top-r9
+     - global route (flow)
+     - -3.27
+     - -164.2
+     - -2.99
+     - 0
+     - not run
+     - n/a
+     - `top_hold_clock.rst`
+   * - top-r12
+     - top, top-r9 again
+     - global route (flow), detailed route stopped
+     - -0.68
+     - -17.1
+     - +0.09
+     - 0
+     - not run
+     - n/a
+     - `top_hold_clock.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists

@@ -144,8 +144,93 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
     lappend design_margins $option $::env($variable)
   }
 }
-repair_design {*}$design_margins -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+if {[env_var_equals ECO_SIZING_ONLY 1]} {
+  # ELECTRICAL AND SETUP BY SIZING
+  # Nets that the repair creates here have no extracted parasitics. At the top,
+  # repair_design's new buffers were legalized and routed far from their loads (run
+  # top-r13: a buf_1 on 1.28 pF after rerouting, setup from -1.06 to -3.62 ns). There
+  # the drivers of pins over a slew or capacitance limit are sized up instead, a delay
+  # cell or a partition output that cannot be sized gets a buffer at its output pin, and
+  # setup is repaired by sizing.
+  proc violating_drivers {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+      if {![string match *VIOLATED* $line]} {
+        continue
+      }
+      if {![regexp {^\s*(\S+)\s} $line -> name]} {
+        utl::error FLW 973 "unread violation line: $line"
+      }
+      if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+          }
+        }
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 974 "no instance $inst_name for the violation line: $line"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    return [dict values $drivers]
+  }
+
+  foreach round {1 2 3} {
+    set changed 0
+    foreach inst [concat [violating_drivers -max_slew] [violating_drivers -max_capacitance]] {
+      set master [[$inst getMaster] getName]
+      set bigger ""
+      if {[regexp {^(.*_)(\d+)$} $master -> base size]} {
+        foreach candidate {2 4 8 16} {
+          if {$candidate > $size && [llength [get_lib_cells -quiet */$base$candidate]] > 0} {
+            set bigger $base$candidate
+            break
+          }
+        }
+      }
+      if {$bigger ne ""} {
+        puts "ECO: [$inst getName] $master to $bigger for slew or capacitance"
+        replace_cell [$inst getName] $bigger
+      } else {
+        set output ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set output $iterm
+          }
+        }
+        set xy [$output getAvgXY]
+        puts "ECO: [$inst getName] $master gets a buffer at its output for slew or capacitance"
+        insert_buffer -net [[$output getNet] getName] -buffer_cell sg13g2_buf_8 \
+          -location [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]] \
+          -buffer_name eco_drive_$::env(ECO_ROUND)_${round}_$changed
+      }
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -verbose
+} else {
+  repair_design {*}$design_margins -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # DECAP

@@ -173,3 +173,7 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_SLEW_PS = 140
 # Hold towards the divided AXI clock is left to sign-off in the ECO (see eco.tcl).
 export ECO_HOLD_UNREAD_CLOCKS = axil_clk s_axil_aclk
+# repair_design's new buffers were routed far from their loads in the first round of
+# run top-r13 (setup from -1.06 to -3.62 ns), so the top's ECO sizes cells instead and
+# runs once (TOP_ECO_ROUNDS in flow.mk).
+export ECO_SIZING_ONLY = 1

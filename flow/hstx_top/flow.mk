@@ -41,13 +41,14 @@ top-final: top-route
 # touched nets routed again, antennas repaired, rows filled, then the flow's final steps.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/hstx_top/eco
 TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco CORNERS="slow fast typ"
+TOP_ECO_ROUNDS = 1
 
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
-	for round in 1 2; do \
+	for round in $$(seq $(TOP_ECO_ROUNDS)); do \
 	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
 	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round ECO_ROUND=$$round || exit 1; \
 	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round || exit 1; \
