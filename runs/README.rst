@@ -299,6 +299,16 @@ and hold is not judged before the clock tree.
      - not run
      - n/a
      - `top_hold_clock.rst`
+   * - top-r13
+     - top, per-slice take flag on the functional reset, views of lane_pair-r13
+     - GDS, merged and filled, ECO once by sizing, sign-off (fail)
+     - -0.544 (sign-off, after the ECO); -1.063 before it
+     - -0.54
+     - -0.509 (sign-off, after the ECO); -0.107 before it
+     - 0 after 16 rounds
+     - 0 (router), DRC clean in sign-off, one open net after the ECO
+     - 329,343 with decap
+     - `top_hold_clock.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -323,7 +333,7 @@ and hold is not judged before the clock tree.
 The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
-the routed top of run top-r7 before its ECO, drawn by ``scripts/route_image.tcl`` without the TopMetal
-grid. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
+the routed top of run top-r13 after its ECO, drawn by ``scripts/route_image.tcl`` without
+the TopMetal grid. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

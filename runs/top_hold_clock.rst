@@ -145,3 +145,83 @@ layer map. In top-r7 3,628 cut pairs stood closer than 1.06 um and 970 cuts had 
 with a neighbour, the same counts as sign-off's TV2.b and TV2.a. The floorplan of top-r9
 (rails merged per net and column) has 429,496 cuts, each 0.9 um square, and none closer
 than 1.06 um. The kit's deck judges the final GDS in sign-off.
+
+Run top-r13 to GDS
+------------------
+
+top-r13 routed in 83 minutes on 8 threads: the first detailed route ended without
+violations after 17 iterations, and two rounds of antenna repair (185 and 2 diodes) were
+routed again. The flow's final report read -0.65 ns (top-r7: -1.76 ns). Sign-off on the
+database before the ECO (``-D variant=base``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r7, base
+     - top-r13, base
+     - top-r13, after the ECO
+   * - setup, slow corner (ns)
+     - -2.147, 145 endpoints
+     - -1.063, 22 endpoints (MBIST compare to u_mbist.table_fail)
+     - -0.544, 1 endpoint (u_regs.video_en to u_tracker.space_ok)
+   * - hold (ns)
+     - -0.056 fast, -0.040 slow
+     - -0.107 slow (descriptor A_DIN), -0.020 fast
+     - -0.509 fast, 12 scan inputs of slice 3
+   * - slew, capacitance
+     - 41 and 7 pins
+     - 18 and 6 pins
+     - 5 and 0 pins
+   * - clock pin slew, typical corner
+     - 312 ps, 8 pins
+     - 273 ps, 5 pins
+     - pass
+   * - port skew
+     - 0.520 ns
+     - pass
+     - pass
+   * - macros, lvs, drc
+     - fail (views of lane_pair-r10, TopVia2)
+     - pass
+     - macros and drc pass, lvs finds one open net
+   * - routing, parasitics
+     - pass
+     - pass
+     - one open net
+
+The five clock pins over 150 ps at the typical corner were registers that the tree had
+left on trunk nets up to 1 mm from their buf_16 drivers, which the post-tree step did not
+touch because it acts on leaf nets alone. The gatesim failure of the base run (seed 3 of
+the random power-up states) was the partition's lockstep check reading its reset
+register before the first reset edge. The bench now drops its resets at 1 ns, and gatesim
+passed 24 of 24 on the same database.
+
+ECO on top-r13
+--------------
+
+The first ECO, with repair_design and two rounds, made the top worse: its first round
+read -3.62 ns after rerouting, on a new fanout buffer (a buf_1) driving 1.28 pF::
+
+    max_cap3284/X (sg13g2_buf_8)      5.13
+    fanout6538/X (sg13g2_buf_1)       9.59   cap 1.28 pF, slew 8.04 ns
+    pair_bist[10]$_DFF_PN0_/D        11.78   slack -3.46
+
+It was stopped in its second round. The top's ECO now sizes cells instead of buffering
+and runs once (``ECO_SIZING_ONLY``). That run relayed the five clock pins, sized 87
+cells for setup, inserted 20 hold cells and routed 259 nets again. Sign-off then found
+three faults of the ECO itself:
+
+* The relay nets were made before the global router's incremental mode began, so one
+  got no guide and stayed open (net6530, u_tracker.mem_desc[4]/CLK).
+* A relay's input joins a clock trunk net, whose wires are destroyed and routed again.
+  The trunk wire3812 came back at 597 fF and clocked slice 3's registers 0.5 ns later,
+  the hold misses in the table.
+* The electrical step chose the last output of a multi-output driver (a partition)
+  rather than the violating one, and repeated passes read the same stale parasitics and
+  stacked buffers. The scan_mode net, routed again after its new diodes, reached 6.7 ns
+  of slew behind its buf_4.
+
+The first and third are fixed in ``eco.tcl`` since (the incremental mode starts before
+any change, the violating net is kept, one pass), and that version has not yet been
+run. The second needs the tree itself to leave no register on a trunk net.

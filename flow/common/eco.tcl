@@ -35,6 +35,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The global router follows every change from here on. It knows nothing of a net made
+# before this point, which the detailed router then leaves open (a clock relay's net in
+# run top-r13).
+global_route -start_incremental -congestion_report_file $reports/eco_congestion.rpt
+
 # CLOCK LEAF SLEW
 # The tree is built and repaired at the slow and fast corners, while sign-off
 # bounds clock pin slew at the typical corner. Buffers whose register and
@@ -136,7 +141,6 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-global_route -start_incremental -congestion_report_file $reports/eco_congestion.rpt
 set_dont_use $::env(DONT_USE_CELLS)
 set design_margins {}
 foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
@@ -168,7 +172,7 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
         set net [[[ord::get_db_block] findBTerm $name] getNet]
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal]} {
-            dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            dict set drivers [$iterm getName] $iterm
           }
         }
         continue
@@ -183,47 +187,43 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
       set net [[$inst findITerm $pin_name] getNet]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+          dict set drivers [$iterm getName] $iterm
         }
       }
     }
     return [dict values $drivers]
   }
 
-  foreach round {1 2 3} {
-    set changed 0
-    foreach inst [concat [violating_drivers -max_slew] [violating_drivers -max_capacitance]] {
-      set master [[$inst getMaster] getName]
-      set bigger ""
-      if {[regexp {^(.*_)(\d+)$} $master -> base size]} {
-        foreach candidate {2 4 8 16} {
-          if {$candidate > $size && [llength [get_lib_cells -quiet */$base$candidate]] > 0} {
-            set bigger $base$candidate
-            break
-          }
+  # One pass only: the parasitics of a net change only once it is routed again, so a
+  # second pass would read the same violations and stack buffers.
+  set outputs [dict create]
+  foreach output [concat [violating_drivers -max_slew] [violating_drivers -max_capacitance]] {
+    dict set outputs [$output getName] $output
+  }
+  set changed 0
+  dict for {name output} $outputs {
+    set inst [$output getInst]
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if {[regexp {^(.*_)(\d+)$} $master -> base size]} {
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [llength [get_lib_cells -quiet */$base$candidate]] > 0} {
+          set bigger $base$candidate
+          break
         }
       }
-      if {$bigger ne ""} {
-        puts "ECO: [$inst getName] $master to $bigger for slew or capacitance"
-        replace_cell [$inst getName] $bigger
-      } else {
-        set output ""
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set output $iterm
-          }
-        }
-        set xy [$output getAvgXY]
-        puts "ECO: [$inst getName] $master gets a buffer at its output for slew or capacitance"
-        insert_buffer -net [[$output getNet] getName] -buffer_cell sg13g2_buf_8 \
-          -location [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]] \
-          -buffer_name eco_drive_$::env(ECO_ROUND)_${round}_$changed
-      }
-      incr changed
     }
-    if {$changed == 0} {
-      break
+    if {$bigger ne ""} {
+      puts "ECO: [$inst getName] $master to $bigger for slew or capacitance"
+      replace_cell [$inst getName] $bigger
+    } else {
+      set xy [$output getAvgXY]
+      puts "ECO: [$inst getName] $master gets a buffer at its output for slew or capacitance"
+      insert_buffer -net [[$output getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]] \
+        -buffer_name eco_drive_$::env(ECO_ROUND)_$changed
     }
+    incr changed
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -verbose
