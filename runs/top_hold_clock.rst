@@ -223,5 +223,7 @@ three faults of the ECO itself:
   of slew behind its buf_4.
 
 The first and third are fixed in ``eco.tcl`` since (the incremental mode starts before
-any change, the violating net is kept, one pass), and that version has not yet been
-run. The second needs the tree itself to leave no register on a trunk net.
+any change, the violating net is kept, one pass). That version was started once on the
+same base database and stopped in detailed routing, at 17 violations after 35 minutes,
+so it has not been judged. The second needs the tree itself to leave no register on a
+trunk net.

@@ -121,7 +121,8 @@ Open:
   mode began (the open net), a relay's input reroutes its clock trunk (the hold misses),
   and its electrical step picked the wrong output of a multi-output driver and stacked
   buffers over stale parasitics. The first and third are fixed in `eco.tcl` since commit
-  2d51030 and not yet run. The second needs the tree to leave no register on a trunk
+  2d51030. That version was started once and stopped in detailed routing, so it has not
+  been judged. The second needs the tree to leave no register on a trunk
   net (the post-tree relay step acts on leaf nets only).
 - Own checks after the ECO: the scan shift of the top's own chain 4 fails with SDF
   delays (66 of 72 bits), on the slice 3 hold misses; every other chain of both levels
