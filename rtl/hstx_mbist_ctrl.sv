@@ -47,9 +47,10 @@ module hstx_mbist_ctrl
   logic       step_down;
   logic       last_step;
   logic       read_q1;
-  logic       read_q2;
   logic       expect_q1;
-  logic       expect_q2;
+  logic [1:0] read_q2;
+  logic [1:0] expect_q2;
+  logic [1:0] table_miss;
   logic [1:0] table_fail;
 
   // MODE SEQUENCING
@@ -167,27 +168,37 @@ module hstx_mbist_ctrl
     end
 
   // DESCRIPTOR TABLE COMPARE
+  // The two tables stand about 1 mm either side of the controller, and one
+  // compare from a shared expect register missed setup by 1.06 ns. Each table
+  // has its own read and expect registers and a registered mismatch ahead of
+  // its sticky flag. The drain covers the extra cycle.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_q1 <= 1'b0;
-      read_q2 <= 1'b0;
       expect_q1 <= 1'b0;
-      expect_q2 <= 1'b0;
-      table_fail <= '0;
     end else begin
       read_q1 <= op_valid & !op_write;
-      read_q2 <= read_q1;
       expect_q1 <= op_data;
-      expect_q2 <= expect_q1;
-      if (launch)
-        table_fail <= '0;
-      else begin
-        if (read_q2 && table_data[47:0] != {48{expect_q2}})
-          table_fail[0] <= 1'b1;
-        if (read_q2 && table_data[95:48] != {48{expect_q2}})
-          table_fail[1] <= 1'b1;
-      end
     end
+
+  for (genvar t = 0; t < 2; t++) begin : g_table
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        read_q2[t] <= 1'b0;
+        expect_q2[t] <= 1'b0;
+        table_miss[t] <= 1'b0;
+        table_fail[t] <= 1'b0;
+      end else begin
+        read_q2[t] <= read_q1;
+        expect_q2[t] <= expect_q1;
+        table_miss[t] <= read_q2[t] && table_data[48*t +: 48] != {48{expect_q2[t]}};
+        if (launch)
+          table_fail[t] <= 1'b0;
+        else if (table_miss[t])
+          table_fail[t] <= 1'b1;
+      end
+  end
 
   // DRAIN AND RESULT
   always_ff @(posedge clk or negedge rst_n)
