@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 -include flow/hstx_lane_pair/flow.mk
 -include flow/hstx_top/flow.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 # FUNCTION
 lock:
