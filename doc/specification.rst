@@ -977,16 +977,17 @@ heads and tails.
 =========  ============================  =====================  ===================
 Level      Clock                         Flops in chains        Chains
 =========  ============================  =====================  ===================
-partition  lane_clk                      3,088                  4 of 772
-                                                                (run lane_pair-r2)
-top        lane_clk                      1,783                  3 of 595, 595, 593
-                                                                (run top-r3)
-top        axil_clk (shifts on lane_clk  77                     1 (run top-r3)
+partition  lane_clk                      3,102                  4 of 776, 776, 776,
+                                                                774 (run
+                                                                lane_pair-r13)
+top        lane_clk                      1,828                  3 of 610, 610, 608
+                                                                (run top-r14)
+top        axil_clk (shifts on lane_clk  77                     1 (run top-r14)
            through the open gate)
-top        fb_clk                        289                    1 (run top-r3)
+top        fb_clk                        289                    1 (run top-r14)
 =========  ============================  =====================  ===================
 
-The top's 2,154 flops include five first stages that are plain flops outside
+The top's 2,199 flops include five first stages that are plain flops outside
 the chains: those of the four reset synchronisers and of the MBIST start
 synchroniser. With the partitions the die has 21 chains, each on its own
 scan_in and scan_out pins. A scan shift simulation runs through every chain on
@@ -1040,7 +1041,9 @@ macros. The controller drives the partitions through a registered broadcast
 pipeline (mbist_valid, mbist_write, mbist_addr, mbist_data) and tests the two
 descriptor macros itself with the same operation stream. DOUT is registered
 next to each macro and compared a cycle later, and every macro has a sticky
-fail flag. mbist_done rises after the last compare of every macro, and
+fail flag. Each descriptor table has its own read and expect registers and a
+mismatch register ahead of its flag, because the two tables stand about 1 mm
+either side of the controller. mbist_done rises after the last compare of every macro, and
 mbist_fail is the OR of all 18 flags. mbist_done stays high while
 mbist_start and mbist_mode are both high after a run. With 10 operations for
 each of 256 addresses and the pipeline a run takes 2,579 cycles (18.8 us,
