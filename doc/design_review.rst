@@ -5,8 +5,9 @@ Damghan-HSTX design review
 The plan was reviewed against the requirements before design work. Every
 finding came with a failing case, and the fix went into the specification.
 Rows O cover ordinary operation, L limits, errors and mode changes, and B
-budgets. Rows S come from a second review of the changed plan, and rows F
-from a review of the registered FIFO head. The state
+budgets. Rows S come from a second review of the changed plan, rows F
+from a review of the registered FIFO head, and row M from a review of the
+descriptor tables' MBIST compare stage. The state
 column gives what has been run against each cover, up to the partition's
 sign-off run on lane_pair-r13 and the top's run top-r7. Runs are named by their records in ``runs/``, and
 bench runs by their test.
@@ -253,6 +254,16 @@ bench runs by their test.
      - The table is marked as taken before the head register.
      - none, a text change
      - done
+   * - M1
+     - With the compare of the descriptor tables split into one stage a
+       table, the only descriptor fault case stuck a bit of the high table.
+       A low-table compare disabled entirely still passed the MBIST
+       simulation and the bench.
+     - minor
+     - A stuck bit of the low table (bit 7 at 0) joins the MBIST cases.
+     - ``make mbist-netlist`` case mbist_stuck_table_low_bit, which fails
+       with the low-table compare disabled
+     - RTL run passes, final netlist of run top-r14 to run
 
 Rule changed after the review
 =============================

@@ -15,7 +15,8 @@ top_sdf="${5:-}"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 bench=tests/mbist/top_mbist_tb.v
-cases=(tests/cases/mbist_stuck_pair_bit.txt tests/cases/mbist_stuck_table_bit.txt)
+cases=(tests/cases/mbist_stuck_pair_bit.txt tests/cases/mbist_stuck_table_bit.txt
+       tests/cases/mbist_stuck_table_low_bit.txt)
 run_timeout=${MBIST_TIMEOUT:-900}
 
 fail() {
