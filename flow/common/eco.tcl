@@ -29,6 +29,60 @@ foreach clock [env_var_or_empty ECO_HOLD_UNREAD_CLOCKS] {
   set_false_path -hold -to [get_clocks $clock]
 }
 
+# REBUFFER CHAINS
+# Setup repair after the tree can leave a chain of single-load buffers on a path, ten
+# rebuffer buf_1 cells (1.1 ns) from u_tracker.oldest_seq to msg_in_window in run
+# top-r14, which sizing cannot take back. From the second round on, chains of three or
+# more rebuffer cells are taken out ahead of the repair, once the first round's sizing
+# has acted. They go before the global router's incremental mode begins, which stops on
+# a removed buffer (GRT-0703). The pin that drove each chain keeps its net, which is
+# marked for the router once that mode has begun and is routed again.
+set chain_next [dict create]
+set chain_candidates {}
+if {$::env(ECO_ROUND) > 1} {
+  set chain_candidates [$block getInsts]
+}
+foreach inst $chain_candidates {
+  if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]] &&
+      [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    dict set chain_next [$inst getName] [[lindex $loads 0] getName]
+  }
+}
+set chain_cells {}
+set chain_drivers {}
+set followers [dict values $chain_next]
+dict for {head next} $chain_next {
+  if {$head in $followers} {
+    continue
+  }
+  set chain [list $head]
+  while {[dict exists $chain_next [lindex $chain end]]} {
+    lappend chain [dict get $chain_next [lindex $chain end]]
+  }
+  if {[llength $chain] < 3} {
+    continue
+  }
+  foreach iterm [[[[$block findInst $head] findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend chain_drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  puts "ECO: rebuffer chain of [llength $chain] from $head taken out"
+  lappend chain_cells {*}$chain
+}
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}$chain_cells
+}
+
 # CELLS BEFORE THE ECO
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -39,6 +93,16 @@ foreach inst [$block getInsts] {
 # before this point, which the detailed router then leaves open (a clock relay's net in
 # run top-r13).
 global_route -start_incremental -congestion_report_file $reports/eco_congestion.rpt
+foreach driver $chain_drivers {
+  set net [[[$block findInst [lindex $driver 0]] findITerm [lindex $driver 1]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 
 # CLOCK LEAF SLEW
 # The tree is built and repaired at the slow and fast corners, while sign-off
@@ -142,6 +206,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
 set design_margins {}
 foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
   if {[env_var_exists_and_non_empty $variable]} {
@@ -272,6 +337,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach driver $chain_drivers {
+  set net [[[$block findInst [lindex $driver 0]] findITerm [lindex $driver 1]] getNet]
+  dict set touched [$net getName] $net
 }
 puts "ECO: [dict size $touched] nets to route again"
 dict for {name net} $touched {

@@ -175,5 +175,5 @@ export ECO_CLOCK_SLEW_PS = 140
 export ECO_HOLD_UNREAD_CLOCKS = axil_clk s_axil_aclk
 # repair_design's new buffers were routed far from their loads in the first round of
 # run top-r13 (setup from -1.06 to -3.62 ns), so the top's ECO sizes cells instead and
-# runs once (TOP_ECO_ROUNDS in flow.mk).
+# runs in two rounds (TOP_ECO_ROUNDS in flow.mk), the second taking out rebuffer chains.
 export ECO_SIZING_ONLY = 1

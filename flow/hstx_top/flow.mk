@@ -41,7 +41,7 @@ top-final: top-route
 # touched nets routed again, antennas repaired, rows filled, then the flow's final steps.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/hstx_top/eco
 TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco CORNERS="slow fast typ"
-TOP_ECO_ROUNDS = 1
+TOP_ECO_ROUNDS = 2
 
 .PHONY: top-eco
 top-eco: top-final
