@@ -10,9 +10,10 @@ The die is 3,674.16 x 1,837.08 um (6,749,726 um2, run top-r13). The partitions
 stand R0 at x = 34.08 + 911.52 k um and y = 60.48 um, with 39.84 um channels
 between them, and the strip above them holds the top's own logic.
 
-The partition is signed off (SIGNOFF PASS on run lane_pair-r13). The top is not
-signed off. Its last run, top-r13, fails sign-off after its ECO on setup, hold,
-slew and one open net, as listed in `Open items`_.
+The partition is signed off (SIGNOFF PASS on run lane_pair-r13). The top's
+sign-off of run top-r14 after its two ECO rounds is given in `Open items`_, with
+what remains open. Figures below name the run that made them. Most come from
+top-r13, whose pins and grid top-r14 keeps.
 
 Pins
 ====
@@ -217,11 +218,11 @@ chains. Chain c of pair k is bit 4k + c of scan_in_pair and scan_out_pair.
 =======================================  ========  =====  =============
 Chain ends                               Clock     Flops  Run
 =======================================  ========  =====  =============
-scan_in_0, scan_out_0                    axil_clk  77     top-r13
-scan_in_1, scan_out_1                    fb_clk    289    top-r13
-scan_in_2, scan_out_2                    lane_clk  608    top-r13
-scan_in_3, scan_out_3                    lane_clk  608    top-r13
-scan_in_4, scan_out_4                    lane_clk  608    top-r13
+scan_in_0, scan_out_0                    axil_clk  77     top-r14
+scan_in_1, scan_out_1                    fb_clk    289    top-r14
+scan_in_2, scan_out_2                    lane_clk  610    top-r14
+scan_in_3, scan_out_3                    lane_clk  610    top-r14
+scan_in_4, scan_out_4                    lane_clk  608    top-r14
 scan_in_pair[4k+c], scan_out_pair[4k+c]  lane_clk  776    lane_pair-r13
 for c = 0, 1, 2
 scan_in_pair[4k+3], scan_out_pair[4k+3]  lane_clk  774    lane_pair-r13
@@ -230,12 +231,11 @@ scan_in_pair[4k+3], scan_out_pair[4k+3]  lane_clk  774    lane_pair-r13
 The longest chain sets a full load at 776 shift cycles, 31.0 us at 40 ns. The
 top's chains are linked again by placement after the first global placement.
 
-Shift sign-off of run top-r13 after its ECO reads setup +13.477 ns at the slow
-corner and hold -0.509 ns at the fast corner, on 12 scan inputs of slice 3. The
-scan shift simulation of the same final netlist with slow-corner SDF passes
-chains 0 to 3 and all 16 partition chains, and fails chain 4 on 66 of 72 bits
-because of those hold misses. The partition's four chains pass on run
-lane_pair-r13. No run record covers capture cycles or generated patterns.
+Shift sign-off of run top-r14 after its ECO passes setup and hold at every
+corner. The scan shift simulation of the same final netlist with slow-corner SDF
+passes all five top chains and the 16 partition chains through the top, and the
+partition's four chains pass on run lane_pair-r13. No run record covers capture
+cycles or generated patterns.
 
 MBIST
 -----
@@ -266,10 +266,10 @@ A new run needs a new rising edge of mbist_start, and asserting lane_rst_n
 stops a run. All buffer and sequence state restarts after MBIST.
 
 The run takes 2,579 cycles (18.8 us) in bench run test=mbist. On the final
-netlist of run top-r13 after its ECO, with slow-corner SDF, ``make
-mbist-netlist`` finished in 2,579 cycles with mbist_fail low, each of the 18
-macros written and read 1,280 times, and both stuck-bit cases (a partition
-buffer bit and a descriptor table bit) raised mbist_fail.
+netlist of run top-r14 after its ECO, with slow-corner SDF, ``make
+mbist-netlist`` passes with good macros (mbist_fail low, each of the 18 macros
+written and read 1,280 times), and the three stuck-bit cases (a partition
+buffer bit and a bit of each descriptor table) raise mbist_fail.
 
 Power
 =====
@@ -342,40 +342,24 @@ as the chip will read them. The top's views carry every open item below.
 Open items
 ==========
 
-The top is not signed off. These items are open on run top-r13 after its ECO
-(sign-off's pending list and the project overview, section What is closed and
-what is open):
+The sign-off command passes the partition (run lane_pair-r13) and the top (run
+top-r14 after its second ECO round). These items remain open:
 
-==========  ==========================================  =========================
-Item        After the ECO of run top-r13                Before the ECO
-==========  ==========================================  =========================
-setup       -0.544 ns at the slow corner on one         -1.063 ns on 22
-            endpoint (u_regs.video_en to                endpoints, the MBIST
-            u_tracker.space_ok), func and mbist         compare
-hold        -0.509 ns at the fast corner on 12 scan     -0.107 ns at the slow
-            inputs of slice 3, behind a clock trunk     corner on descriptor
-            that the ECO routed again at 597 fF         macro A_DIN
-slew        5 pins, up to 6.74 ns on the scan_mode net  18 slew and 6
-            against 2.507 ns, 2.92 ns on u_pair1's      capacitance pins
-            scan_out_0 net
-routing,    net6530 open (clock pin of                  clean
-LVS,        u_tracker.mem_desc[4])
-parasitics
-scan shift  own chain 4 fails on 66 of 72 bits with     no record
-            slow-corner SDF
-flat        not run, because of the open net (top-r7    no record
-timing      read func setup -2.22 ns)
-==========  ==========================================  =========================
+==================  ==========================================================
+Item                Figure
+==================  ==========================================================
+flat timing         setup -0.097 ns at the slow corner in func and mbist
+                    (u_regs.replay_timeout[0] to u_tracker.timer[7]), which
+                    the top's own sign-off reads at +0.03 ns, and input hold
+                    -0.0001 ns at the fast corner on io_msg_data in every mode
+full rebuild        ``make signoff`` has not run once whole from a clean
+                    checkout
+==================  ==========================================================
 
-The ECO's clock relays made the open net and moved the slice 3 clock trunk,
-and its electrical step acted on the wrong output of a partition over stale
-parasitics, which left the slew misses. The ECO stage has been corrected for
-the open net and the electrical step since, but that version was started once
-and stopped in detailed routing, so it has not been judged. The hold misses
-need a clock tree that leaves no register on a trunk net. ``make signoff`` has
-not been run whole in one go.
-
-The top's DRC in sign-off ran the kit's main deck with density (590 rules) and
-left out the kit's extra rules, which the partition's sign-off ran. The block
-holds 90,605 placed cells (4 x 17,983 + 18,673, runs lane_pair-r13 and
-top-r13) against the planned 78,000.
+The top's sign-off times each partition through its Liberty view, so the
+top's slacks above are those of that view. The scan shift through all 25 chains
+and the MBIST simulation with its stuck-bit cases pass on the final netlists of
+top-r14 with slow-corner SDF. The top's DRC in sign-off runs the kit's main deck
+with density, and leaves out the kit's extra rules, which the partition's
+sign-off runs. The block holds 89,591 placed cells (4 x 17,983 + 17,659, runs
+lane_pair-r13 and top-r14) against the planned 78,000.

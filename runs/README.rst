@@ -309,6 +309,17 @@ and hold is not judged before the clock tree.
      - 0 (router), DRC clean in sign-off, one open net after the ECO
      - 329,343 with decap
      - `top_hold_clock.rst`
+   * - top-r14
+     - top, MBIST compare stage, AXI branch balanced to the lane registers, channels under
+       the descriptor macros blocked, views of lane_pair-r13
+     - GDS, merged and filled, ECO in two rounds, sign-off (SIGNOFF PASS)
+     - +0.035 (sign-off, after ECO round 2); -0.381 after round 1; -0.502 before the ECO
+     - 0
+     - +0.051 (sign-off, after the ECO); -0.105 before it
+     - 0 after 3 rounds
+     - 0 (router), DRC clean in sign-off
+     - 313,394 with decap
+     - `top_axil_balance.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -333,7 +344,7 @@ and hold is not judged before the clock tree.
 The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
-the routed top of run top-r13 after its ECO, drawn by ``scripts/route_image.tcl`` without
+the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
 the TopMetal grid. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

@@ -11,14 +11,12 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Partition after routing](runs/hstx_lane_pair_route.png)
 
-The partition is signed off: `signoff run` gives SIGNOFF PASS for `hstx_lane_pair` on
-run lane_pair-r13. The top is **not signed off**. Run top-r13, built on the final
-partition views, passes DRC, LVS against the partition views, the macros, clocks,
-gatesim and power checks before its ECO, and misses setup by 1.06 ns, hold by 0.11 ns
-and the slew, capacitance and typical-corner clock slew limits on a few pins. Its ECO
-fixed the clock slew and took setup to -0.54 ns, but left one net open and moved a clock
-trunk so that hold fails by 0.51 ns. Every open item is listed below and in
-`signoff/pending`.
+The sign-off command gives SIGNOFF PASS at both levels: for `hstx_lane_pair` on run
+lane_pair-r13 (run again on commit 88929ed, 29 checks) and for `hstx_top` on run top-r14
+after its two ECO rounds (30 checks, recorded). The design is **not yet signed off as a whole**:
+`make signoff` has not been run once whole from a clean checkout, and the project's flat
+timing across the hierarchy misses setup by 0.097 ns and input hold by 0.0001 ns on the
+final databases. Every open item is listed below and in `signoff/pending`.
 
 ![Top after routing](runs/hstx_top_route.png)
 
@@ -26,17 +24,19 @@ trunk so that hold fails by 0.51 ns. Every open item is listed below and in
 its reason from a report, a review row or a failing test in its commit message: the
 registered FIFO head (partition setup), the host message pipeline and the functional
 reset registers (top setup and recovery), buffer room checked for each beat (video
-acceptance at the specification's acknowledgment delay), and a copy of the take flag and
-the skid buffer's read pointer in each video slice (top setup).
+acceptance at the specification's acknowledgment delay), a copy of the take flag and
+the skid buffer's read pointer in each video slice (top setup), and a registered
+mismatch for each descriptor table in the MBIST controller (top setup, review row M1).
 
 ## Targets
 
 Partition figures come from the sign-off command's run on lane_pair-r13 (database of
-commit 0308222, sign-off run again with the bench of commit a567cb5, SIGNOFF PASS, 28
-checks). Top figures come from its run on top-r13 after the ECO, the flow of commit
-2d51030 on 8 threads, with the figures of the same run before its ECO where they differ
-(`-D variant=base`, see runs/top_hold_clock.rst). The final-netlist simulations and the
-physical checks ran on the same databases. Runs are recorded in [runs/](runs/README.rst).
+commit 0308222, sign-off run again on commit 88929ed, SIGNOFF PASS, 29 checks). Top
+figures come from its run on top-r14 after its second ECO round, the flow of commit
+c7cd9c7 on 8 threads, recorded in runs/signoff.csv, with the figures of the same run
+before its ECO where they differ (`-D variant=base`, see runs/top_axil_balance.rst). The
+final-netlist simulations and the physical checks ran on the same databases. Runs are
+recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -44,41 +44,42 @@ physical checks ran on the same databases. Runs are recorded in [runs/](runs/REA
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
 | Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.161 ns, every mode | lane_pair-r13 sign-off | met |
 | Hold, fast corner, partition | 50 ps uncertainty | +0.056 ns | lane_pair-r13 sign-off | met |
-| Setup, slow corner, top | as above | -0.544 ns on one endpoint after the ECO; -1.063 ns on 22 endpoints before it; top-r7 read -2.147 ns | top-r13 sign-off | open |
-| Hold, top | as above | -0.509 ns at the fast corner on 12 scan inputs of slice 3 after the ECO (a clock trunk it routed again); -0.107 ns at the slow corner on descriptor macro A_DIN before it | top-r13 sign-off | open |
-| Slew, capacitance, fanout, top | the cells' limits | 5 slew pins after the ECO (scan_mode net 6.74 ns); 18 slew and 6 capacitance pins before it | top-r13 sign-off | open |
-| Flat timing across the hierarchy | every mode, slow and fast | not computed on top-r13 after its ECO, because of the open net; top-r7 read func setup -2.22 ns | flat timing | open |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.114 ns; top passes after the ECO (273 ps on 5 pins before it), port skew passes | lane_pair-r13, top-r13 sign-off | met in the partition and after the top's ECO |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,700 um2 | top-r13 | met |
+| Setup, slow corner, top | as above | +0.035 ns after the second ECO round; -0.381 ns on 3 endpoints after the first (a chain of ten rebuffer cells); -0.502 ns on 39 endpoints before the ECO | top-r14 sign-off | met |
+| Hold, top | as above | +0.051 ns, worst at the fast corner, after the ECO; -0.105 ns at the slow corner on 24 descriptor A_DIN pins before it | top-r14 sign-off | met |
+| Slew, capacitance, fanout, top | the cells' limits | met after the ECO; 4 slew and 2 capacitance pins before it | top-r14 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup -0.097 ns at the slow corner in func and mbist (u_regs.replay_timeout[0] to u_tracker.timer[7], and -0.021 ns on msg_in_window), hold -0.0001 ns at the fast corner on the io_msg_data inputs, shift setup passes; -0.576 ns of setup after the first ECO round | flat timing | open |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.114 ns; the top passes all 33 clock items before and after its ECO | lane_pair-r13, top-r14 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,700 um2 | top-r14 | met |
 | Partition utilization | 52% | 52.6% after placement, 57.9% after routing with the tree, repair and decap | lane_pair-r13 | met |
-| Channels between partitions | at most 40 um | 39.84 um | top-r13 | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | top-r14 | met |
 | Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r13 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.44% (VDD), 0.38% (VSS) at the workload's power, six taps a rail on TopMetal2 | top-r13 sign-off | met |
-| Antenna | no violation | 0 in the partition; 0 at the top (sign-off's antenna check) | lane_pair-r13, top-r13 | met |
+| Static IR drop, top share | 1.1% | 0.34% (VDD), 0.25% (VSS) at the workload's power, six taps a rail on TopMetal2 | top-r14 sign-off | met |
+| Antenna | no violation | 0 in the partition; 0 at the top (sign-off's antenna check) | lane_pair-r13, top-r14 | met |
 | Decap | at least 5% of cell area | 6.00% in the partition; 6.00% at the top | `make *-physical` | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition; 125.0 um at the top | `make *-physical` | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r13, top-r13 | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules) and LVS clean; top before the ECO: DRC and LVS clean (the TopVia2 markers of top-r7 are gone); top after the ECO: DRC clean, LVS finds the one open net | lane_pair-r13, top-r13 | met at the partition, open at the top |
-| Size | about 78,000 placed cells, 18 SRAMs | 90,605 placed cells and 18 SRAMs (see below) | lane_pair-r13, top-r13 | reported |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition; 126.5 um at the top | `make *-physical` | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r13, top-r14 | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules) and LVS clean; top after the ECO: DRC (main deck with density) and LVS against the partition views clean | lane_pair-r13, top-r14 sign-off | met |
+| Size | about 78,000 placed cells, 18 SRAMs | 89,591 placed cells and 18 SRAMs (see below) | lane_pair-r13, top-r14 | reported |
 
 Cell counts, standard cells without fillers:
 
 | Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
 |---|---|---|---|
 | hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,983 | 1,496, 448, 195, 450, 1,904, 3,699 |
-| hstx_top, own cells | 6,683 (synthesized, sign-off's size check) | 18,673 | 812, 2,545, 1,716, 1,270, 1,655, 1,483 |
+| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,659 | 746, 2,128, 1,680, 950, 1,576, 1,483 |
 
 Synthesized counts are from sign-off's size check, placed counts from the routed
 databases read with odb. Ties are counted among the placed cells because every flop of
 the kit has a reset pin and a flop without a reset takes a tie cell. The placed total is
-4 x 17,983 + 18,673.
+4 x 17,983 + 17,659.
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface description and review table in doc/, with the rows of
-  two later reviews (the registered FIFO head and the per-beat room rule).
+  three later reviews (the registered FIFO head, the per-beat room rule and the MBIST
+  compare stage).
 - Two protocol models of the acknowledgment and replay rules (`make model`), which pass
   with the per-word room rule.
 - Full RTL of both levels at full size, with the scan chain ends declared in the RTL.
@@ -87,48 +88,58 @@ Closed:
   buffer that closes the packet under way. Design, bench, coverage and mutants pass at
   both levels in CI; hstx_axil_regs is back in the mutation draw.
 - The partition from RTL to a signed-off, filled GDS: SIGNOFF PASS (lane_pair-r13),
-  checked again with the current bench (28 checks).
+  checked again with the current RTL and bench on commit 88929ed (29 checks).
+- The top from RTL to a signed-off, merged and filled GDS: SIGNOFF PASS (top-r14 after
+  its two ECO rounds, 30 checks, recorded in runs/signoff.csv).
 - An ECO stage on the routed database at both levels, repairing on the kit's extraction
   (runs/eco.rst). At the top it sizes cells rather than buffering.
 - The top's scan chains linked by placement, which ended the die-wide nets of top-r6 and
   lets global routing finish without -allow_congestion (runs/top_scan_order.rst).
-- The top built on the final partition views (top-r13): macros, LVS against the views
-  and DRC pass before the ECO, the TopVia2 arrays of top-r7 now meet the kit's rules.
+- The top built on the final partition views (top-r13, top-r14): macros, LVS against the
+  views and DRC pass, and the TopVia2 arrays of top-r7 now meet the kit's rules.
 - Hold towards the divided AXI clock and its forwarded copy is repaired in a session
   with the fast corner alone, since the flow's two-corner sessions read it up to 1.7 ns
   worse than it is and spent about 1,600 delay cells on that (runs/top_hold_clock.rst).
-- After the tree, the AXI divider gate gets a strong buffer, clock nets over the fanout
-  limit are split, far register pins on leaf nets get a nearby buffer, and early port
-  registers get extra stages. Port skew and the fanout limit pass at the top.
+- After the tree, the AXI divider gate gets a strong buffer and is fed from the lane tree
+  at the point that puts the AXI registers on the lane registers' mean arrival (they were
+  1.5 ns late in top-r13), clock nets over the fanout limit are split, far register pins
+  in the strip get a nearby buffer, and early port registers get extra stages. Clock pin
+  slew, port skew and the fanout limit pass at the top before its ECO
+  (runs/top_axil_balance.rst).
+- The two channels under the descriptor macros hold no cells, since a cell there has no
+  way up to the strip below TopMetal2.
+- The MBIST compare of the descriptor tables ends at a register beside each table, which
+  removed the -1.06 ns compare path of top-r13.
+- The top's ECO on top-r14, two rounds of sizing, hold repair and incremental routing,
+  the second also taking out the rebuffer chains that the repair after the tree left on
+  the tracker's window paths. Sign-off of the result passes every check.
+- `make handoff` writes the hand-off views of both levels and reads each back, and
+  doc/integration.rst gives the chip team the pins, budgets, resets, test and power.
 - Each video slice has its own copy of the take flag and the skid buffer's read pointer,
   which removed the -2.15 ns slot fan-out of top-r7.
 - The shift constraints give the pass-through ports and the chain ends a budget from the
   pass-through registers as well, which removed the -1.51 ns output hold to scan_out_1.
 - The bench's resets fall after time zero, so that every asynchronous reset acts before
-  the first clock edge; the top's gatesim passes 24 of 24 on top-r13.
-- Final-netlist checks on top-r13 after its ECO: the four-state simulation passes, the
-  MBIST simulation with SDF delays passes with both stuck-bit cases caught, and the
-  physical checks pass at both levels.
+  the first clock edge; the top's gatesim passes 24 of 24 on top-r14.
+- Final-netlist checks on top-r14 after its ECO: the four-state simulation and the
+  physical checks pass at both levels, the scan shift passes through all 25 chains with
+  SDF delays, and the MBIST simulation with SDF delays passes with its three stuck-bit
+  cases caught.
 
 Open:
 
-- The top is not signed off (runs/top_hold_clock.rst). After its ECO, top-r13 misses
-  setup by 0.544 ns on one endpoint and hold by 0.509 ns on 12 scan inputs of slice 3,
-  has 5 pins over the slew limit, and one net that the ECO left open (routing, lvs and
-  parasitics fail on it). Before the ECO it missed setup by 1.063 ns, hold by 0.107 ns,
-  slew and capacitance on 24 pins and the typical-corner clock slew on 5 pins.
-- The ECO's faults: its clock relays were made before the global router's incremental
-  mode began (the open net), a relay's input reroutes its clock trunk (the hold misses),
-  and its electrical step picked the wrong output of a multi-output driver and stacked
-  buffers over stale parasitics. The first and third are fixed in `eco.tcl` since commit
-  2d51030. That version was started once and stopped in detailed routing, so it has not
-  been judged. The second needs the tree to leave no register on a trunk
-  net (the post-tree relay step acts on leaf nets only).
-- Own checks after the ECO: the scan shift of the top's own chain 4 fails with SDF
-  delays (66 of 72 bits), on the slice 3 hold misses; every other chain of both levels
-  passes. Flat timing does not run, because the open net leaves a driver without full
-  parasitics.
-- The placed total is 90,605 cells against the planned 78,000. Hold buffers (2,545 at
+- Flat timing of the top with its four partitions (`make flat-timing`, on the sign-off
+  outputs of lane_pair-r13 and top-r14) misses setup by 0.097 ns at the slow corner in
+  func and mbist, on u_regs.replay_timeout[0] to u_tracker.timer[7] and on
+  u_tracker.oldest_seq to msg_in_window (-0.021 ns), which sign-off of the top alone reads
+  as met (+0.03 ns). Input hold of the io_msg_data ports reads -0.0001 ns at the fast
+  corner in every mode. The cause of the 0.13 ns between flat and top timing on paths
+  inside the top has not been traced.
+- The flow's detailed route of top-r14 held one worker on a single tile for 30 minutes
+  in the eleventh iteration before it finished. A copy with a different router seed
+  reached the same iteration with the same 99 violations and was stopped there. The
+  route took 1 h 50 min on 8 threads.
+- The placed total is 89,591 cells against the planned 78,000. Hold buffers (2,128 at
   the top), ties, spares, diodes and decap make up the difference; the logic is at full
   size.
 - `make signoff` has not been run whole in one go.
@@ -147,7 +158,7 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 11 minutes on a clean clone of commit c9a4275.
+of the placed netlists. It passed in 13 minutes on a clean clone of commit c7cd9c7.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
