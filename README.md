@@ -113,8 +113,10 @@ Closed:
 - The top's ECO on top-r14, two rounds of sizing, hold repair and incremental routing,
   the second also taking out the rebuffer chains that the repair after the tree left on
   the tracker's window paths. Sign-off of the result passes every check.
-- `make handoff` writes the hand-off views of both levels and reads each back, and
-  doc/integration.rst gives the chip team the pins, budgets, resets, test and power.
+- `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at three
+  corners, netlists with and without physical cells, SPEF, SDC by mode) and reads each
+  back; it passed on lane_pair-r13 and top-r14 in 3 minutes. doc/integration.rst gives
+  the chip team the pins, budgets, resets, test and power.
 - Each video slice has its own copy of the take flag and the skid buffer's read pointer,
   which removed the -2.15 ns slot fan-out of top-r7.
 - The shift constraints give the pass-through ports and the chain ends a budget from the
@@ -178,6 +180,7 @@ committed flow.
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
 | `make lane_pair-physical`, `make top-physical` | utilization, channels, decap share and spare-cell distance |
 | `make physical-cases`, `make flat-timing-cases`, `make scan-shift-cases`, `make sdf-cases` | the checks on their bad inputs |
+| `make handoff` | the hand-off views of both levels, each read back |
 
 ## Tools
 
