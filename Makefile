@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
@@ -43,18 +43,25 @@ ci: function lane_pair-gate lane_pair-check lane_pair-abstract early top-check x
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the top on the routed partition's views, then
-# the sign-off command on each level in full and the project's own checks. Every step
-# runs, and the target fails at the end if any step failed.
+# the sign-off command on each level in full and the project's own checks. The
+# partition's sign-off runs on fewer cores beside the top's flow. Every step runs, and the
+# target fails at the end if any step failed. SIGNOFF_FLAGS passes --release or --record
+# to both sign-off runs.
 SIGNOFF_OUT = build/signoff
+SIGNOFF_PAIR_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: lock
 	$(MAKE) lane_pair-final-views
 	$(MAKE) lane_pair-fill
-	$(MAKE) top-eco
-	$(MAKE) top-fill
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/hstx_lane_pair.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hstx_lane_pair || status=1; \
-	signoff run signoff/hstx_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hstx_top || status=1; \
+	signoff run signoff/hstx_lane_pair.toml -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hstx_lane_pair \
+	  > $(SIGNOFF_OUT)/hstx_lane_pair.log 2>&1 & pair=$$!; \
+	{ $(MAKE) top-eco && $(MAKE) top-fill; } || status=1; \
+	wait $$pair || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)/hstx_lane_pair.log; \
+	signoff run signoff/hstx_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hstx_top || status=1; \
 	for check in xcheck-final scan-shift-final mbist-netlist flat-timing lane_pair-physical top-physical; do \
 	  $(MAKE) $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \

@@ -44,13 +44,16 @@ file mkdir $reports
 
 # LIBRARIES
 # The SRAM views exist at -55 C only, so the fast corner pairs them with the -40 C cells.
+# The cells are read from the flow's platform, as the flow and the sign-off command read
+# them. That is revision 0.1.3 of the kit's cell Liberty. The kit's 0.1.4 differs in its
+# pin capacitance ranges and reads about 0.1 ns slower on the top's worst setup path.
 switch $corner {
   slow { set cell_view slow_1p08V_125C; set sram_view slow_1p08V_125C }
   fast { set cell_view fast_1p32V_m40C; set sram_view fast_1p32V_m55C }
   default { error "corner must be slow or fast, not $corner" }
 }
 set refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $refs/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib
 read_liberty $refs/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_view.lib
 read_liberty $refs/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram_view.lib
 
