@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench model lock function early lane_pair-gate signoff clean
+.PHONY: ci bench model lock function early lane_pair-gate signoff layout-image clean
 
 # FLOW FRAGMENTS
 -include flow/hstx_lane_pair/flow.mk
@@ -66,6 +66,12 @@ signoff: lock
 	  $(MAKE) $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# LAYOUT PICTURE
+# The README's picture of the merged, filled top GDS.
+layout-image:
+	$(PYTHON_EXE) scripts/gds_image.py build/hstx_top/results/ihp-sg13g2/hstx_top/eco/6_final_filled.gds \
+	  runs/hstx_top_merged.png --width 800
 
 clean:
 	rm -rf build/*
