@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench model lock function early lane_pair-gate signoff layout-image clean
+.PHONY: ci bench model lock function early lane_pair-gate signoff release layout-image clean
 
 # FLOW FRAGMENTS
 -include flow/hstx_lane_pair/flow.mk
@@ -45,8 +45,9 @@ ci: function lane_pair-gate lane_pair-check lane_pair-abstract early top-check x
 # Both levels from a clean checkout to GDS, the top on the routed partition's views, then
 # the sign-off command on each level in full and the project's own checks. The
 # partition's sign-off runs on fewer cores beside the top's flow. Every step runs, and the
-# target fails at the end if any step failed. SIGNOFF_FLAGS passes --release or --record
-# to both sign-off runs.
+# target fails at the end if any step failed. SIGNOFF_FLAGS passes --record to both
+# sign-off runs. The command takes --release only in a run without --record, so the
+# release bars are applied by `make release` on the same build.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_PAIR_CORES ?= 6
 SIGNOFF_FLAGS ?=
@@ -65,6 +66,17 @@ signoff: lock
 	for check in xcheck-final scan-shift-final mbist-netlist flat-timing lane_pair-physical top-physical; do \
 	  $(MAKE) $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
+	exit $$status
+
+# RELEASE
+# The release bars on both levels, after make signoff on the same build.
+release:
+	status=0; \
+	signoff run signoff/hstx_lane_pair.toml -j $(SIGNOFF_PAIR_CORES) --release --out $(SIGNOFF_OUT)/release_hstx_lane_pair \
+	  > $(SIGNOFF_OUT)/release_hstx_lane_pair.log 2>&1 & pair=$$!; \
+	signoff run signoff/hstx_top.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_hstx_top || status=1; \
+	wait $$pair || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)/release_hstx_lane_pair.log; \
 	exit $$status
 
 # LAYOUT PICTURE

@@ -1,6 +1,6 @@
 TOP_WORK = build/hstx_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/hstx_top/base
-TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/hstx_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=8
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/hstx_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=12
 
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-fill
 
