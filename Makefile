@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench model lock function early lane_pair-gate signoff release layout-image clean
+.PHONY: ci bench model lock function early lane_pair-gate signoff release layout-image mutant-proofs clean
 
 # FLOW FRAGMENTS
 -include flow/hstx_lane_pair/flow.mk
@@ -67,6 +67,12 @@ signoff: lock
 	  $(MAKE) $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# MUTANT PROOFS
+# Sequential equivalence of the mutants that no port can show, and one change that must
+# come out different.
+mutant-proofs:
+	bash scripts/mutant_proofs.sh build/mutant_proofs
 
 # RELEASE
 # The release bars on both levels, after make signoff on the same build.

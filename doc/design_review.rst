@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work. Every
 finding came with a failing case, and the fix went into the specification.
 Rows O cover ordinary operation, L limits, errors and mode changes, and B
 budgets. Rows S come from a second review of the changed plan, rows F
-from a review of the registered FIFO head, and row M from a review of the
-descriptor tables' MBIST compare stage. The state
+from a review of the registered FIFO head, and rows M from a review of the
+descriptor tables' MBIST compare stage and from the mutation check. The state
 column gives what has been run against each cover, up to the partition's
 sign-off run on lane_pair-r13 and the top's run top-r7. Runs are named by their records in ``runs/``, and
 bench runs by their test.
@@ -264,6 +264,16 @@ bench runs by their test.
      - ``make mbist-netlist`` case mbist_stuck_table_low_bit, which fails
        with the low-table compare disabled
      - RTL run passes, final netlist of run top-r14 to run
+   * - M2
+     - The cover of M1 runs on netlists only. The bench had no faulty macro,
+       so it passed with the low-table compare disabled, and with every BIST
+       read turned into a write.
+     - minor
+     - Fault runs of the bench hold a bit of one macro during MBIST
+       (``tb/hstx_faults.sv``), one of them with the case of M1.
+     - extra bench run table_low_read, which fails with the low-table compare
+       disabled, and table_low_word for reads turned into writes
+     - passes on the RTL and on the flattened RTL of the mutation check, not run on netlists
 
 Rule changed after the review
 =============================

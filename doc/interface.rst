@@ -515,6 +515,15 @@ the previous run. At the end of a run mbist_done rises if mbist_start and
 mbist_mode are both high, and it falls when either falls. A tester therefore
 holds mbist_start until it sees mbist_done.
 
+mbist_mode must stay high until mbist_start falls. If it falls during a run,
+the BIST enables stay high until the run ends, and the lane domain leaves
+reset after it as in the last step. mbist_done then rises for one cycle at
+most. The start pin passes a two-register synchronizer and the mode pin one
+register, so a rising edge of mbist_start less than two lane cycles before
+mbist_mode falls can start a run on the edge at which the BIST enables fall.
+That run steps through its operations with the enables low, the lane domain
+leaves reset during it, and mbist_fail has no meaning until the next run.
+
 Colliding requests
 ==================
 

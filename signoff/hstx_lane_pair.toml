@@ -66,6 +66,28 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
+# MACRO FAULT BENCH
+# The design's bench with tb/hstx_faults.sv, which binds a stuck bit into one of the kit's SRAM
+# models during MBIST. Binding reaches inside the design, so these runs stand apart from the
+# design's bench and from gate simulation. Each of u_pair0's four macros has its own fail flag,
+# so each gets a run, and the last holds a bit of one word in the array.
+[[extra_bench]]
+top = "hstx_tb"
+files = ["rtl/hstx_sync.sv", "rtl/hstx_reset_sync.sv", "rtl/hstx_clock_gate.sv",
+         "rtl/hstx_sram_1p_256x48.sv", "rtl/hstx_clkgen.sv", "rtl/hstx_passthru.sv",
+         "rtl/hstx_video_in.sv", "rtl/hstx_framer.sv", "rtl/hstx_msg_in.sv",
+         "rtl/hstx_host_in.sv", "rtl/hstx_seq_tracker.sv", "rtl/hstx_link_sched.sv",
+         "rtl/hstx_axil_regs.sv", "rtl/hstx_mbist_ctrl.sv", "rtl/hstx_top.sv",
+         "tb/hstx_tb.sv", "tb/hstx_faults.sv"]
+inc = ["tb"]
+
+[extra_bench.plusargs]
+lane_a_bank_0_read = "+test=mbist_fault +fault_macro=2 +fault_bit=5 +fault_value=1"
+lane_a_bank_1_read = "+test=mbist_fault +fault_macro=3 +fault_bit=9 +fault_value=0"
+lane_b_bank_0_read = "+test=mbist_fault +fault_macro=4 +fault_bit=20 +fault_value=1"
+lane_b_bank_1_read = "+test=mbist_fault +fault_macro=5 +fault_bit=31 +fault_value=0"
+lane_a_bank_0_word = "+test=mbist_fault +fault_macro=2 +fault_bit=12 +fault_value=0 +fault_word=77"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -56,6 +56,22 @@ sources.VDD = [["TopMetal2", 615.69, 1822.08], ["TopMetal2", 1837.08, 1822.08], 
 sources.VSS = [["TopMetal2", 615.69, 1797.08], ["TopMetal2", 1837.08, 1797.08], ["TopMetal2", 3058.47, 1797.08],
                ["TopMetal2", 615.69, 15.0], ["TopMetal2", 1837.08, 15.0], ["TopMetal2", 3058.47, 15.0]]
 
+# MACRO FAULT BENCH
+# The design's bench with tb/hstx_faults.sv, which binds a stuck bit into one of the kit's SRAM
+# models during MBIST. Binding reaches inside the design, so these runs stand apart from the
+# design's bench and from gate simulation. The first three are the MBIST netlist cases. The
+# fourth holds a bit of one word in the array, which a BIST write-through would hide.
+[[extra_bench]]
+top = "hstx_tb"
+files = ["tb/hstx_tb.sv", "tb/hstx_faults.sv"]
+inc = ["tb"]
+
+[extra_bench.plusargs]
+table_low_read = "+test=mbist_fault +fault_macro=0 +fault_bit=7 +fault_value=0"
+table_high_read = "+test=mbist_fault +fault_macro=1 +fault_bit=40 +fault_value=1"
+pair_read = "+test=mbist_fault +fault_macro=13 +fault_bit=17 +fault_value=0"
+table_low_word = "+test=mbist_fault +fault_macro=0 +fault_bit=30 +fault_value=1 +fault_word=200"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

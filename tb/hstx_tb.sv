@@ -248,6 +248,7 @@ module hstx_tb;
   // VERDICT
   string test_name = "workload";
   bit bench_finished = 1'b0;
+  int fault_sites = 0;                       // macros that hold a stuck bit, counted by tb/hstx_faults.sv
   longint watchdog_cycles = 200000;
 
   function automatic void fail(string reason);
@@ -1832,6 +1833,7 @@ module hstx_tb;
       "resets": steps::test_resets();
       "window": steps::test_window();
       "mbist": steps::test_mbist();
+      "mbist_fault": steps::test_mbist_fault();
       "axil": steps::test_axil();
       "backpressure": steps::test_backpressure();
       "timeout": steps::test_timeout();

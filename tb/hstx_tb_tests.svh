@@ -1003,7 +1003,7 @@
     endtask
 
     // MBIST
-    static task automatic run_mbist(int limit);
+    static task automatic run_mbist(int limit, bit fault = 1'b0);
       longint start;
       drive_edge();
       drive.mbist_start = 1'b1;
@@ -1015,12 +1015,12 @@
           fail($sformatf("mbist_done not high %0d cycles after mbist_start", limit));
       end
       note($sformatf("MBIST run took %0d cycles", cycle - start));
-      if (mbist_fail)
-        fail("mbist_fail high after a run");
+      if (mbist_fail != fault)
+        fail(fault ? "mbist_fail low after a run with a stuck bit" : "mbist_fail high after a run");
       repeat (20) begin
         drive_edge();
-        if (!mbist_done || mbist_fail)
-          fail("mbist_done fell or mbist_fail rose while mbist_start is held");
+        if (!mbist_done || mbist_fail != fault)
+          fail("mbist_done or mbist_fail changed while mbist_start is held");
       end
       drive.mbist_start = 1'b0;
       -> drive_changed;
@@ -1096,6 +1096,28 @@
       queue_line(30, 3, 1'b0);
       wait_flush();
       drain_and_check(4000);
+    endtask
+
+    // A stuck bit in one macro, from tb/hstx_faults.sv, must raise mbist_fail. A run without the
+    // fault site fails rather than passing on a healthy macro.
+    static task automatic test_mbist_fault();
+      watchdog_cycles = 9000;
+      wait_flush();
+      if (fault_sites != 1)
+        fail($sformatf("%0d fault sites found for the fault plusargs, expected 1", fault_sites));
+      drive_edge();
+      drive.mbist_mode = 1'b1;
+      -> drive_changed;
+      wait_cycles(10);
+      run_mbist(2600, 1'b1);
+
+      // The next run clears the flags and finds the fault again
+      wait_cycles(4);
+      run_mbist(2600, 1'b1);
+      drive_edge();
+      drive.mbist_mode = 1'b0;
+      -> drive_changed;
+      wait_flush();
     endtask
 
     // AXI4-LITE

@@ -1,0 +1,172 @@
+#!/bin/bash
+# usage: scripts/mutant_proofs.sh [WORK]
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+work=${1:-build/mutant_proofs}
+mkdir -p "$work" || exit 1
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/hstx_top.json"))["files"]))')
+
+# UNITS LEFT OUT
+# A unit left out becomes ports of the miter: its outputs are inputs shared by both copies, and
+# its inputs are outputs that must agree. That stands for any logic in its place.
+lanes_out="hstx_video_in hstx_framer hstx_link_sched hstx_msg_in hstx_host_in hstx_seq_tracker
+           hstx_axil_regs hstx_passthru"
+tracker_out="hstx_video_in hstx_link_sched hstx_msg_in hstx_host_in hstx_axil_regs hstx_passthru
+             hstx_mbist_ctrl hstx_lane_pair"
+
+# miter NAME PATCH SCAN_MODE(0, 1 or free) "UNITS LEFT OUT"
+miter() {
+  local name=$1 patch=$2 scan=$3 cut=$4
+  local folder=$work/$name
+  local sources=("${rtl[@]}")
+  rm -rf "$folder"
+  for copy in gold gate; do
+    mkdir -p "$folder/$copy"
+    cp --parents "${rtl[@]}" "$folder/$copy"
+  done
+  patch -s -p1 -d "$folder/gate" < "$patch" || return 1
+
+  # Partitions 1 to 3 keep the design's module under another name and are left out. Each
+  # partition has its own slice registers, so partition 0 stands for all four.
+  if [[ " $cut " != *" hstx_lane_pair "* ]]; then
+    for copy in gold gate; do
+      sed 's/^module hstx_lane_pair (/module hstx_lane_pair_other (/' rtl/hstx_lane_pair.sv \
+        > "$folder/$copy/rtl/hstx_lane_pair_other.sv"
+      sed -i 's/^  hstx_lane_pair u_pair\([123]\) (/  hstx_lane_pair_other u_pair\1 (/' "$folder/$copy/rtl/hstx_top.sv"
+    done
+    sources+=(rtl/hstx_lane_pair_other.sv)
+    cut="$cut hstx_lane_pair_other"
+  fi
+
+  local boxes="--blackboxed-module RM_IHPSG13_1P_256x48_c2_bm_bist --blackboxed-module RM_IHPSG13_2P_256x32_c2_bm_bist"
+  boxes="$boxes --blackboxed-module sg13g2_slgcp_1"
+  for unit in $cut; do
+    boxes="$boxes --blackboxed-module $unit"
+  done
+  {
+    for copy in gold gate; do
+      echo "read_liberty -lib $cells"
+      echo "read_verilog -DFUNCTIONAL -lib $srams/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+      echo "read_verilog -DFUNCTIONAL -lib $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+      echo "read_slang --top hstx_top --single-unit --ignore-timing --ignore-assertions $boxes ${sources[*]/#/$folder/$copy/}"
+      echo "hierarchy -top hstx_top"
+      echo "proc"
+      echo "flatten"
+      echo "memory_map"
+      echo "opt_clean"
+      echo "expose -evert t:RM_* t:hstx_* t:sg13g2_*"
+      if [[ $scan != free ]]; then
+        echo "delete -port w:scan_mode"
+        echo "connect -set scan_mode 1'b$scan"
+      fi
+      echo "rename hstx_top $copy"
+      echo "design -stash $copy"
+    done
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter"
+    echo "hierarchy -top miter"
+    # Every flop is on lane_clk once the other units are left out, so a reset acts in the
+    # cycle in which it is low.
+    echo "async2sync"
+    echo "dffunmap"
+    echo "setundef -zero -init"
+    echo "opt -fast -nosdff -nodffe"
+    echo "techmap"
+    echo "dfflegalize -cell \$_DFF_P_ 01"
+    echo "opt -fast -nosdff -nodffe"
+    echo "abc -g AND"
+    echo "opt_clean"
+    echo "write_aiger -zinit $folder/miter.aig"
+  } > "$folder/miter.ys"
+  yosys -q -l "$folder/miter.log" -s "$folder/miter.ys" > /dev/null 2>&1 || return 1
+  (cd "$folder" && yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > dprove.log 2>&1) || return 1
+  grep -q "^Networks are equivalent" "$folder/dprove.log"
+}
+
+# LANE RELEASED LATE
+# A lane held in reset up to two more edges after a reset, while its slots are idle, against
+# the same lane released at once.
+lane_release() {
+  local folder=$work/lane_late_release
+  local lane=(rtl/hstx_pkg.sv rtl/hstx_sram_2p_256x32.sv rtl/hstx_enc8b10b.sv rtl/hstx_lane_crc.sv
+              rtl/hstx_lane_merge.sv rtl/hstx_lane_fifo.sv rtl/hstx_resend_buf.sv rtl/hstx_lane.sv
+              tests/cases/proof_lane_late_release.sv)
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  {
+    for copy in gold gate; do
+      echo "read_verilog -DFUNCTIONAL -lib $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+      echo "read_slang --top proof_lane_$copy --single-unit --ignore-timing --ignore-assertions --blackboxed-module RM_IHPSG13_2P_256x32_c2_bm_bist ${lane[*]}"
+      echo "hierarchy -top proof_lane_$copy"
+      echo "proc"
+      echo "flatten"
+      echo "memory_map"
+      echo "opt_clean"
+      echo "expose -evert t:RM_*"
+      echo "rename proof_lane_$copy $copy"
+      echo "design -stash $copy"
+    done
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter"
+    echo "hierarchy -top miter"
+    echo "async2sync"
+    echo "dffunmap"
+    echo "setundef -zero -init"
+    echo "opt -fast -nosdff -nodffe"
+    echo "techmap"
+    echo "dfflegalize -cell \$_DFF_P_ 01"
+    echo "opt -fast -nosdff -nodffe"
+    echo "abc -g AND"
+    echo "opt_clean"
+    echo "write_aiger -zinit $folder/miter.aig"
+  } > "$folder/miter.ys"
+  yosys -q -l "$folder/miter.log" -s "$folder/miter.ys" > /dev/null 2>&1 || return 1
+  (cd "$folder" && yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > dprove.log 2>&1) || return 1
+  grep -q "^Networks are equivalent" "$folder/dprove.log"
+}
+
+# PROOFS
+declare -A pids
+start() {
+  local name=$1
+  shift
+  miter "$name" "$@" &
+  pids[$name]=$!
+}
+
+start space_ok_reset tests/cases/mutant_space_ok_reset.patch free "$tracker_out"
+start mbist_hold_reset_scan tests/cases/mutant_mbist_hold_reset.patch 1 "$lanes_out"
+start scan_reset_select_scan tests/cases/mutant_scan_reset_select.patch 1 "$lanes_out"
+lane_release &
+pids[lane_late_release]=$!
+
+# BAD INPUT
+# A change that shows at lane_tx must come out different, or the miter proves nothing.
+miter bad_lane_reset tests/cases/proof_bad_lane_reset.patch 0 "$lanes_out" &
+bad=$!
+
+failed=0
+for name in "${!pids[@]}"; do
+  if wait "${pids[$name]}"; then
+    echo "mutant_proofs: $name equivalent ($(grep -o 'Time = *[0-9.]* sec' "$work/$name/dprove.log" | tail -1))"
+  else
+    echo "mutant_proofs: $name NOT PROVED, see $work/$name"
+    failed=1
+  fi
+done
+if wait $bad; then
+  echo "mutant_proofs: bad_lane_reset proved equivalent, see $work/bad_lane_reset"
+  failed=1
+elif grep -qi "^Networks are not equivalent" "$work/bad_lane_reset/dprove.log" 2>/dev/null; then
+  echo "mutant_proofs: bad_lane_reset found different, as it must be"
+else
+  echo "mutant_proofs: bad_lane_reset undecided or not run, see $work/bad_lane_reset"
+  failed=1
+fi
+[[ $failed -eq 0 ]] && echo "mutant_proofs: PASS" || echo "mutant_proofs: FAIL"
+exit $failed
