@@ -69,7 +69,7 @@ signoff: lock
 	exit $$status
 
 # MUTANT PROOFS
-# Sequential equivalence of the mutants that no port can show, and one change that must
+# Sequential equivalence of the mutants that no port can show, and the bad inputs that must
 # come out different.
 mutant-proofs:
 	bash scripts/mutant_proofs.sh build/mutant_proofs

@@ -24,8 +24,8 @@ right after a length word, which showed a stray trailer (owed-trailer flag witho
 reset) and a stray data word (live-valid input register without its reset).
 
 The last full sign-off runs left eight survivors. Four are now caught by macro fault runs,
-three are proved to change no output, and one is left open. The draw did not move, as only
-the benches changed.
+three are proved to change no output (mutant 26 only under the MBIST rules of the interface
+description), and one is open. The draw did not move, as only the benches changed.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +45,12 @@ the benches changed.
    * - hstx_lane_pair
      - 0, 26, 90, 106, 107
      - 0, 90
-     - 106, 107
-     - 26
+     - 26, 106
+     - 107
      - 29 of 30, 18 of 20
 
 The last column is from ``signoff run ... --only design,bench,coverage,mutants -j 4`` at
-both levels, which pass. The check does not read the proofs, so it still counts 97, 106
+both levels, which pass. The check does not read the proofs, so it still counts 97, 26, 106
 and 107 as survivors. By the design's own bench alone, which is what binds at a release,
 the figures stay at 29 and 18 (top) and 28 and 17 (partition).
 
@@ -108,20 +108,33 @@ Proofs
 ``make mutant-proofs`` (``scripts/mutant_proofs.sh``) proves a mutant equivalent to the
 RTL at the top's ports. It applies the mutant as a patch (``tests/cases/mutant_*.patch``) to
 a copy of the RTL, builds a Yosys miter of the two tops and runs ABC's sequential
-equivalence check (dprove). The same run builds the miter of a bad input
-(``tests/cases/proof_bad_lane_reset.patch``, the encoder's output register reset to the
-inverted idle code), which must come out different, and does in frame 0. The whole run
-takes about 2 minutes. The
-model is stated here once:
+equivalence check (dprove). The same run builds three miters that must come out
+different:
+
+* ``tests/cases/proof_bad_lane_reset.patch``, the encoder's output register reset to the
+  inverted idle code, different in frame 0.
+* ``tests/cases/proof_bad_bist_read.patch``, the partition's BIST port comparing on writes
+  too, different in frame 19 under the MBIST pin environment of mutant 26.
+* mutant 26 with free mbist pins, different in frame 271.
+
+The miters were first built with ``miter -ignore_gold_x``. Once setundef has run, that
+option hides every bit at which the gold copy is 0 and the gate copy is 1. The first bad
+input was found only because the inverted idle code also has bits that fall, and the second
+came out equivalent. The option is removed, and every proof in the table below was run
+again without it. The proof of mutant 107 is then left undecided (see Open). The whole run
+takes about 7 minutes on two cores, with all miters running at once. The model is stated
+here once:
 
 * Units that take no part are left out of both copies. Their outputs become inputs shared
   by the copies, and their inputs become outputs that must agree, which stands for any
-  logic in their place. The SRAM macros are left out the same way.
+  logic in their place. The SRAM macros are left out the same way, unless the table keeps
+  the 2P macros as read registers.
 * Partitions 1 to 3 are left out. Each partition has its own slice registers, so
   partition 0 stands for each of them.
 * Both copies start from all zeros, and a reset acts in the cycle in which it is low
   (async2sync). Every remaining flop is on lane_clk.
 * scan_mode is held at 0 or 1 for a whole run, as it is static during a test.
+* The mbist pins are free unless the table gives an environment.
 
 .. list-table::
    :header-rows: 1
@@ -129,24 +142,41 @@ model is stated here once:
    * - Mutant
      - Units kept
      - scan_mode
+     - Environment
      - Result
    * - 97, space_ok without its reset
      - tracker, framer, clock generator, slices
      - free
-     - equivalent, 3.5 s
+     - none
+     - equivalent, 16 s
    * - 107, partition reset always retimed
      - clock generator, MBIST controller, slices, partition 0
      - 1
-     - equivalent, 98 s
+     - none
+     - undecided, 273 s (98 s with -ignore_gold_x)
    * - 106, mbist_hold_q without its reset
      - clock generator, MBIST controller, slices, partition 0
      - 1
-     - equivalent, 52 s
+     - none
+     - equivalent, 72 s
    * - 106, lane released late
      - one lane
      - none
-     - equivalent, 5.9 s
+     - none
+     - equivalent, 28 s
+   * - 26, bank 0 of lane A read on every replay slot
+     - clock generator, MBIST controller, slices, partition 0 up to the resend buffers, 2P
+       macros as read registers
+     - 0
+     - MBIST pins
+     - equivalent, 363 s (151 s alone)
+   * - 26, scan mode
+     - as above
+     - 1
+     - mbist_mode and mbist_start low
+     - equivalent, 0.18 s
 
+The times are from the last ``make mutant-proofs``, in which every miter shares two cores.
 Mutant 97 differs from the RTL only between a reset and the next clock edge, and the
 framer uses space_ok only together with flush_active, which the same reset sets. Mutant 107
 changes nothing while scan_mode is 0, since the select then gives reset_retimed either way.
@@ -165,23 +195,76 @@ the lane reset clears). The second step is the lane check of the table. It compa
 with one that may stay in reset for up to two more edges after a reset while its slots are
 idle (``tests/cases/proof_lane_late_release.sv``).
 
+The mutation check names mutant 26 as ``'!replay_addr[8]' stuck at 1`` in the read enable
+of u_lane_a.u_resend_buf.u_sram_0 (``signoff run ... --only design,bench,coverage,mutants
+-j 2``, which passes). It mutates lane A only, so the patch adds a parameter that only
+u_lane_a sets. Lane A's bank 0 macro then reads on every replay slot, and after a bank 1
+slot its read register holds a word that the buffer does not select. In functional mode the
+lanes are held in reset while the BIST enables are high, so a bank 0 slot always comes with
+its own read. A BIST run reads every word before it compares it, as long as the enables are
+high. The miter keeps the 2P macros as their read registers
+(``tests/cases/proof_sram_2p.sv``). A read loads a word that both copies share, and the
+array is left out as a unit, so its write pins and read address must agree. The lane units
+after the resend buffers are left out too, so every word a buffer passes to its FIFO must
+agree.
+
+mbist_mode and mbist_start come from two free inputs through
+``tests/cases/proof_mbist_pins.sv``. It passes every sequence that the interface
+description (section MBIST) allows, and nothing else:
+
+* mbist_start is low whenever mbist_mode is low.
+* mbist_start rises only when mbist_mode has been high for at least the 8 cycles before.
+* mbist_mode stays high in the cycle after a rising edge of mbist_start.
+
+The last rule is the exact bound of the race, read from the RTL. The mode pin passes one
+register (mode_q) and the start pin two (hstx_sync) ahead of the edge register, so a start
+edge in cycle t launches a run in cycle t+2. bist_en falls at the end of the first cycle in
+which mode_q is low and no run is issuing or draining. A launch in cycle t+2 therefore meets
+bist_en falling only when mbist_mode is already low in cycle t+1, that is, when the edge
+comes in the last cycle of mbist_mode. An edge one cycle earlier launches while mode_q is
+still high, and the run then holds bist_en until it ends. The rule of the interface
+description (fewer than two cycles) is therefore exact, and the environment allows an edge
+two cycles before mbist_mode falls. For step 2, bist_en rises at most five cycles after
+mbist_mode with the lane domain out of reset, so a start edge from the third cycle on would
+launch a run. The environment keeps
+the documented 8 cycles.
+
+With the environment and scan_mode at 0, dprove proves the miter equivalent. Induction and
+interpolation leave it open, and the property directed reachability at the end of dprove
+finds an invariant. With free mbist pins the same miter comes out different in frame 271.
+That is the depth of the race found by the earlier proof attempt: a start edge in the last
+cycle of mbist_mode, a run that steps through its 256 writes with the enables low, and a
+first compare of a word that the extra read left in the register. We did not trace the
+counterexample itself.
+
+With scan_mode at 1 and the environment, the miter comes out different in frame 9, at the
+write data of lane A's FIFO (a run by hand, with the failing output found by Yosys's sat).
+Scan mode takes the lane and slice resets from the pin, so a bank 0 replay slot can reach
+the buffer while the BIST enables are high. Neither copy reads, and the buffer passes on the
+stale word of its read register, which the extra read has changed. MBIST mode holds the
+functional lane logic in reset, which scan mode does not (specification, section Modes), so
+the scan mode case is proved with mbist_mode and mbist_start held low. We did not check
+whether this difference also reaches lane_tx. A bounded check of the full miter (bmc3) had
+not finished frame 10 after 7 minutes and was stopped. With scan_mode free in every cycle,
+which the interface excludes, the miter with the environment is different in frame 26, and
+that trace was not studied.
+
 Open
 ----
 
-Mutant 26 reads bank 0 of lane A on every replay slot. The proof attempt, with the 2P
-macros modelled as read registers that load a word both copies share, found a difference
-instead of a proof. When mbist_start rises one cycle before mbist_mode falls, the run
-launches at the edge where BIST_EN falls, and it then issues all its operations with
-BIST_EN low. The lane domain leaves reset 7 cycles later while the run goes on, and the
-compare reads whatever the functional reads left behind. A bench run with this sequence
-showed io_msg_ready high 7 cycles after mbist_mode fell and mbist_fail high with healthy
-macros. In the miter, a replay slot in that window lets the extra read change mbist_fail.
-The sequence breaks the rule of the interface description (section MBIST) that
-mbist_mode stays high until mbist_start falls. That section now states the outcome of the
-race, in which mbist_fail has no meaning, so no test can require a value of mbist_fail
-there, and the mutant is left open. A run that lowers mbist_mode later in a run is not
-affected, because the BIST enables then stay high until the run ends. The macro model and
-the sequence are not kept in the repository.
+Mutant 107 (partition reset always retimed) is open again. Its scan mode miter, built
+without -ignore_gold_x, is left undecided by dprove after 273 s:
+
+.. code-block:: text
+
+    K-step (K= 4,I= 12):  Latches =  1547. Nodes =  10138. Time =    15.21 sec
+    Networks are UNDECIDED.   Time =   272.72 sec
+
+The earlier proof hid every bit at which the RTL is 0 and the mutant 1, so it no longer
+counts. The argument read from the RTL above still holds, but no tool has checked it. ABC's
+pdr was run by hand on the reduced miter that dprove leaves (sm01.aig) and on the miter
+after register correspondence (&lcorr, &scorr -F 8), and both ended undecided at their
+limit of 600 s. ``make mutant-proofs`` therefore fails on this case.
 
 A second draw (--seed 2) passed both bars at both levels before this work, with five
 survivors at each level that were not studied. It was not run again, and gate simulation

@@ -17,17 +17,43 @@ lanes_out="hstx_video_in hstx_framer hstx_link_sched hstx_msg_in hstx_host_in hs
 tracker_out="hstx_video_in hstx_link_sched hstx_msg_in hstx_host_in hstx_axil_regs hstx_passthru
              hstx_mbist_ctrl hstx_lane_pair"
 
-# miter NAME PATCH SCAN_MODE(0, 1 or free) "UNITS LEFT OUT"
+# Mutant 26 changes only a read register of lane A's resend buffer, so the lane units after the
+# buffer are left out as well and every word the buffer passes to its FIFO must agree.
+buffer_out="$lanes_out hstx_lane_fifo hstx_lane_merge hstx_lane_crc hstx_enc8b10b"
+
+# MODELS
+# sram: the 2P macros become their read registers (tests/cases/proof_sram_2p.sv), so that a
+# read that the other copy does not make is seen. Their arrays are left out as a unit.
+# pins: mbist_mode and mbist_start come from free requests through tests/cases/proof_mbist_pins.sv,
+# which lets through only what the interface description allows.
+# idle_mbist: mbist_mode and mbist_start are held low.
+
+# miter NAME PATCH SCAN_MODE(0, 1 or free) "UNITS LEFT OUT" ["MODELS"]
 miter() {
-  local name=$1 patch=$2 scan=$3 cut=$4
+  local name=$1 patch=$2 scan=$3 cut=$4 models=${5:-}
   local folder=$work/$name
   local sources=("${rtl[@]}")
+  local tests=()
+  [[ " $models " == *" sram "* ]] && tests+=(tests/cases/proof_sram_2p.sv tests/cases/proof_sram_array.sv)
+  [[ " $models " == *" pins "* ]] && tests+=(tests/cases/proof_mbist_pins.sv)
   rm -rf "$folder"
   for copy in gold gate; do
     mkdir -p "$folder/$copy"
-    cp --parents "${rtl[@]}" "$folder/$copy"
+    cp --parents "${rtl[@]}" "${tests[@]}" "$folder/$copy"
   done
+  sources+=("${tests[@]}")
   patch -s -p1 -d "$folder/gate" < "$patch" || return 1
+
+  # The pins keep their names at the environment's outputs, so only u_mbist sees them.
+  if [[ " $models " == *" pins "* ]]; then
+    for copy in gold gate; do
+      sed -i -e 's/^  input  logic mbist_mode,/  input  logic mode_request,/' \
+             -e 's/^  input  logic mbist_start,/  input  logic start_request,/' \
+             -e 's/^  hstx_mbist_ctrl u_mbist (/  logic mbist_mode;\n  logic mbist_start;\n\n  proof_mbist_pins u_mbist_pins (.clk (lane_clk), .mode_request, .start_request, .mbist_mode, .mbist_start);\n\n&/' \
+        "$folder/$copy/rtl/hstx_top.sv"
+      [[ $(grep -c 'mode_request\|start_request' "$folder/$copy/rtl/hstx_top.sv") -eq 3 ]] || return 1
+    done
+  fi
 
   # Partitions 1 to 3 keep the design's module under another name and are left out. Each
   # partition has its own slice registers, so partition 0 stands for all four.
@@ -41,8 +67,12 @@ miter() {
     cut="$cut hstx_lane_pair_other"
   fi
 
-  local boxes="--blackboxed-module RM_IHPSG13_1P_256x48_c2_bm_bist --blackboxed-module RM_IHPSG13_2P_256x32_c2_bm_bist"
-  boxes="$boxes --blackboxed-module sg13g2_slgcp_1"
+  local boxes="--blackboxed-module RM_IHPSG13_1P_256x48_c2_bm_bist --blackboxed-module sg13g2_slgcp_1"
+  if [[ " $models " == *" sram "* ]]; then
+    boxes="$boxes --blackboxed-module proof_sram_array"
+  else
+    boxes="$boxes --blackboxed-module RM_IHPSG13_2P_256x32_c2_bm_bist"
+  fi
   for unit in $cut; do
     boxes="$boxes --blackboxed-module $unit"
   done
@@ -50,24 +80,31 @@ miter() {
     for copy in gold gate; do
       echo "read_liberty -lib $cells"
       echo "read_verilog -DFUNCTIONAL -lib $srams/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-      echo "read_verilog -DFUNCTIONAL -lib $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+      [[ " $models " == *" sram "* ]] || echo "read_verilog -DFUNCTIONAL -lib $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
       echo "read_slang --top hstx_top --single-unit --ignore-timing --ignore-assertions $boxes ${sources[*]/#/$folder/$copy/}"
       echo "hierarchy -top hstx_top"
       echo "proc"
       echo "flatten"
       echo "memory_map"
       echo "opt_clean"
-      echo "expose -evert t:RM_* t:hstx_* t:sg13g2_*"
+      echo "expose -evert t:RM_* t:hstx_* t:sg13g2_* t:proof_*"
       if [[ $scan != free ]]; then
         echo "delete -port w:scan_mode"
         echo "connect -set scan_mode 1'b$scan"
+      fi
+      if [[ " $models " == *" idle_mbist "* ]]; then
+        echo "delete -port w:mbist_mode w:mbist_start"
+        echo "connect -set mbist_mode 1'b0"
+        echo "connect -set mbist_start 1'b0"
       fi
       echo "rename hstx_top $copy"
       echo "design -stash $copy"
     done
     echo "design -copy-from gold -as gold gold"
     echo "design -copy-from gate -as gate gate"
-    echo "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter"
+    # No -ignore_gold_x, because once setundef has run it hides every bit at which the gold
+    # copy is 0 and the gate copy is 1.
+    echo "miter -equiv -flatten -make_assert gold gate miter"
     echo "hierarchy -top miter"
     # Every flop is on lane_clk once the other units are left out, so a reset acts in the
     # cycle in which it is low.
@@ -112,7 +149,7 @@ lane_release() {
     done
     echo "design -copy-from gold -as gold gold"
     echo "design -copy-from gate -as gate gate"
-    echo "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter"
+    echo "miter -equiv -flatten -make_assert gold gate miter"
     echo "hierarchy -top miter"
     echo "async2sync"
     echo "dffunmap"
@@ -142,13 +179,27 @@ start() {
 start space_ok_reset tests/cases/mutant_space_ok_reset.patch free "$tracker_out"
 start mbist_hold_reset_scan tests/cases/mutant_mbist_hold_reset.patch 1 "$lanes_out"
 start scan_reset_select_scan tests/cases/mutant_scan_reset_select.patch 1 "$lanes_out"
+start bank_0_every_replay tests/cases/mutant_26_bank_0_every_replay.patch 0 "$buffer_out" "sram pins"
+start bank_0_every_replay_scan tests/cases/mutant_26_bank_0_every_replay.patch 1 "$buffer_out" "sram idle_mbist"
 lane_release &
 pids[lane_late_release]=$!
 
-# BAD INPUT
-# A change that shows at lane_tx must come out different, or the miter proves nothing.
-miter bad_lane_reset tests/cases/proof_bad_lane_reset.patch 0 "$lanes_out" &
-bad=$!
+# BAD INPUTS
+# A change that shows at the top's ports must come out different, or the miter proves nothing.
+# bad_bist_read shows only in a run that starts with the BIST enables high, which the pin
+# environment must let through. With free pins, a start edge in the last cycle of mbist_mode
+# lets mutant 26 reach mbist_fail, so the environment is what its proof rests on.
+declare -A bads
+start_bad() {
+  local name=$1
+  shift
+  miter "$name" "$@" &
+  bads[$name]=$!
+}
+
+start_bad bad_lane_reset tests/cases/proof_bad_lane_reset.patch 0 "$lanes_out"
+start_bad bad_bist_read tests/cases/proof_bad_bist_read.patch 0 "$buffer_out" "sram pins"
+start_bad bank_0_every_replay_free_pins tests/cases/mutant_26_bank_0_every_replay.patch 0 "$buffer_out" sram
 
 failed=0
 for name in "${!pids[@]}"; do
@@ -159,14 +210,16 @@ for name in "${!pids[@]}"; do
     failed=1
   fi
 done
-if wait $bad; then
-  echo "mutant_proofs: bad_lane_reset proved equivalent, see $work/bad_lane_reset"
-  failed=1
-elif grep -qi "^Networks are not equivalent" "$work/bad_lane_reset/dprove.log" 2>/dev/null; then
-  echo "mutant_proofs: bad_lane_reset found different, as it must be"
-else
-  echo "mutant_proofs: bad_lane_reset undecided or not run, see $work/bad_lane_reset"
-  failed=1
-fi
+for name in "${!bads[@]}"; do
+  if wait "${bads[$name]}"; then
+    echo "mutant_proofs: $name proved equivalent, see $work/$name"
+    failed=1
+  elif grep -qi "^Networks are not equivalent" "$work/$name/dprove.log" 2>/dev/null; then
+    echo "mutant_proofs: $name found different ($(grep -o 'asserted in frame [0-9]*' "$work/$name/dprove.log" | tail -1)), as it must be"
+  else
+    echo "mutant_proofs: $name undecided or not run, see $work/$name"
+    failed=1
+  fi
+done
 [[ $failed -eq 0 ]] && echo "mutant_proofs: PASS" || echo "mutant_proofs: FAIL"
 exit $failed
