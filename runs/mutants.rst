@@ -24,8 +24,8 @@ right after a length word, which showed a stray trailer (owed-trailer flag witho
 reset) and a stray data word (live-valid input register without its reset).
 
 The last full sign-off runs left eight survivors. Four are now caught by macro fault runs,
-three are proved to change no output (mutant 26 only under the MBIST rules of the interface
-description), and one is open. The draw did not move, as only the benches changed.
+and the other four are proved to change no output (mutant 26 only under the MBIST rules of
+the interface description). The draw did not move, as only the benches changed.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ description), and one is open. The draw did not move, as only the benches change
    * - hstx_lane_pair
      - 0, 26, 90, 106, 107
      - 0, 90
-     - 26, 106
-     - 107
+     - 26, 106, 107
+     -
      - 29 of 30, 18 of 20
 
 The last column is from ``signoff run ... --only design,bench,coverage,mutants -j 4`` at
@@ -107,23 +107,29 @@ Proofs
 
 ``make mutant-proofs`` (``scripts/mutant_proofs.sh``) proves a mutant equivalent to the
 RTL at the top's ports. It applies the mutant as a patch (``tests/cases/mutant_*.patch``) to
-a copy of the RTL, builds a Yosys miter of the two tops and runs ABC's sequential
-equivalence check (dprove). The same run builds three miters that must come out
-different:
+a copy of the RTL, builds a Yosys miter of the two tops (of the two partitions for mutant
+107) and runs ABC's sequential equivalence check (dprove). The same run builds six miters
+that must come out different:
 
 * ``tests/cases/proof_bad_lane_reset.patch``, the encoder's output register reset to the
   inverted idle code, different in frame 0.
 * ``tests/cases/proof_bad_bist_read.patch``, the partition's BIST port comparing on writes
   too, different in frame 19 under the MBIST pin environment of mutant 26.
 * mutant 26 with free mbist pins, different in frame 271.
+* ``tests/cases/proof_bad_reset_two_edges.patch``, the partition's input registers released
+  two edges after a reset instead of one, once lane_rst_n has been low. It is different in
+  frame 3 under the scan reset environment of mutant 107.
+* ``tests/cases/proof_bad_scan_reset_env.patch``, the scan reset environment holding the
+  flags low for two edges, different from the top in frame 1.
+* mutant 107 in scan mode with free partition inputs, different in frame 1.
 
 The miters were first built with ``miter -ignore_gold_x``. Once setundef has run, that
 option hides every bit at which the gold copy is 0 and the gate copy is 1. The first bad
 input was found only because the inverted idle code also has bits that fall, and the second
 came out equivalent. The option is removed, and every proof in the table below was run
-again without it. The proof of mutant 107 is then left undecided (see Open). The whole run
-takes about 7 minutes on two cores, with all miters running at once. The model is stated
-here once:
+again without it. The miter of mutant 107 over the top was then left undecided (see Open),
+so that mutant is now proved at the partition. The whole run takes 6 to 8 minutes on two
+cores, with all miters running at once. The model is stated here once:
 
 * Units that take no part are left out of both copies. Their outputs become inputs shared
   by the copies, and their inputs become outputs that must agree, which stands for any
@@ -148,41 +154,79 @@ here once:
      - tracker, framer, clock generator, slices
      - free
      - none
-     - equivalent, 16 s
+     - equivalent, 38 s
    * - 107, partition reset always retimed
-     - clock generator, MBIST controller, slices, partition 0
+     - partition alone
+     - 0
+     - none
+     - equivalent, 142 s
+   * - 107, scan mode
+     - partition alone
+     - 1
+     - scan reset
+     - equivalent, 118 s
+   * - no mutant, scan reset environment above every partition in one copy
+     - slices
      - 1
      - none
-     - undecided, 273 s (98 s with -ignore_gold_x)
+     - equivalent, 0.18 s
    * - 106, mbist_hold_q without its reset
      - clock generator, MBIST controller, slices, partition 0
      - 1
      - none
-     - equivalent, 72 s
+     - equivalent, 97 s
    * - 106, lane released late
      - one lane
      - none
      - none
-     - equivalent, 28 s
+     - equivalent, 78 s
    * - 26, bank 0 of lane A read on every replay slot
      - clock generator, MBIST controller, slices, partition 0 up to the resend buffers, 2P
        macros as read registers
      - 0
      - MBIST pins
-     - equivalent, 363 s (151 s alone)
+     - equivalent, 397 s (151 s alone)
    * - 26, scan mode
      - as above
      - 1
      - mbist_mode and mbist_start low
-     - equivalent, 0.18 s
+     - equivalent, 0.35 s
 
 The times are from the last ``make mutant-proofs``, in which every miter shares two cores.
 Mutant 97 differs from the RTL only between a reset and the next clock edge, and the
-framer uses space_ok only together with flush_active, which the same reset sets. Mutant 107
-changes nothing while scan_mode is 0, since the select then gives reset_retimed either way.
-In scan mode it holds the partition's input registers in reset one edge longer, when the
-top's registers that feed them also hold their reset values, and the only register that
-differs (mbist_hold_q) is not used in scan mode.
+framer uses space_ok only together with flush_active, which the same reset sets.
+
+Mutant 107 changes only the reset select inside the partition, so it is proved at the
+partition's ports by the three miters of the table and one step read from the RTL:
+
+* With scan_mode at 0 the select gives reset_retimed either way, and the partition with
+  free inputs is equivalent to the mutant.
+* In scan mode the mutant holds the partition's input registers, its BIST port and
+  credit_return in reset for one more edge after lane_rst_n rises. The scan reset
+  environment (``tests/cases/proof_scan_reset_env.sv``) holds six inputs low in the first
+  cycle of a run and in every cycle that follows one with lane_rst_n low, and passes them
+  otherwise: live_valid, replay_valid, msg_valid, mbist_en, mbist_valid and mbist_clear.
+  mbist_hold and the data inputs stay free, because mbist_hold_q only reaches the lanes'
+  reset outside scan mode. Under the environment the partition is equivalent to the mutant.
+* The environment passes everything the slices send. The top with an environment between
+  every slice and its partition (``tests/cases/proof_scan_reset_env.patch``) is equivalent
+  to the top in scan mode. The partitions, the clock generator, the MBIST controller and the
+  units left out for the lane proofs are left out of this miter, so it holds for any logic in
+  the partitions' place, the mutant included. The slices' flag registers are reset by
+  lane_reset_n in scan mode, which is also the partitions' lane_rst_n, so they are already
+  low in the cycle after a reset.
+
+The step that joins them was read and not checked by a tool. By the last miter, adding the
+environments changes nothing at the top's ports, with the RTL partitions or with the
+mutant. In the top with the environments each partition sits behind its own environment,
+exactly as in the partition miters, so the four partitions can be replaced by the mutant
+one at a time without a change at the top's ports. This covers all four partitions, not
+partition 0 alone.
+
+The last three bad inputs show that the environment is not vacuous. It lets through a slot
+in the second cycle after a reset, the top can send one that early, and without the
+environment the mutant is found different. Note that the bad environment differs at the
+start of a run, which the environment treats like the cycle after a reset.
 
 With scan_mode at 0 the miter of mutant 106 was left undecided by ABC, so that case is
 proved in two steps. The first step is read from the RTL and was not checked by a tool.
@@ -252,19 +296,36 @@ that trace was not studied.
 Open
 ----
 
-Mutant 107 (partition reset always retimed) is open again. Its scan mode miter, built
-without -ignore_gold_x, is left undecided by dprove after 273 s:
+No mutant is open. Before the partition proof, mutant 107 in scan mode was run as a miter of
+the whole top, with the clock generator, the MBIST controller, the slices and partition 0
+kept. None of these attempts counts, and the top's miter is no longer run:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt on the top's miter
+     - Result
+   * - dprove with -ignore_gold_x, withdrawn
+     - equivalent, 98 s, does not count
+   * - dprove
+     - undecided, 273 s
+   * - pdr on the reduced miter that dprove leaves (sm01.aig)
+     - undecided at the limit of 600 s
+   * - pdr after &lcorr and &scorr -F 8
+     - undecided at the limit of 600 s
+
+The last lines of the dprove run were::
 
     K-step (K= 4,I= 12):  Latches =  1547. Nodes =  10138. Time =    15.21 sec
     Networks are UNDECIDED.   Time =   272.72 sec
 
-The earlier proof hid every bit at which the RTL is 0 and the mutant 1, so it no longer
-counts. The argument read from the RTL above still holds, but no tool has checked it. ABC's
-pdr was run by hand on the reduced miter that dprove leaves (sm01.aig) and on the miter
-after register correspondence (&lcorr, &scorr -F 8), and both ended undecided at their
-limit of 600 s. ``make mutant-proofs`` therefore fails on this case.
+The partition miters are small enough for dprove, which decides the scan mode case by
+induction at K=1. Other engines (sby k-induction, eqy) were not tried.
+
+read_slang turns a register that only its reset writes into a constant x, which was first
+seen when the bad input of the two-edge release came out equivalent. No register of the RTL
+is written that way. We checked this by hand on hstx_top as the script reads it, where
+read_slang gives no buffer with a constant x at its input, but the script does not check it.
 
 A second draw (--seed 2) passed both bars at both levels before this work, with five
 survivors at each level that were not studied. It was not run again, and gate simulation

@@ -27,7 +27,39 @@ buffer_out="$lanes_out hstx_lane_fifo hstx_lane_merge hstx_lane_crc hstx_enc8b10
 # pins: mbist_mode and mbist_start come from free requests through tests/cases/proof_mbist_pins.sv,
 # which lets through only what the interface description allows.
 # idle_mbist: mbist_mode and mbist_start are held low.
+# scan_env: tests/cases/proof_scan_reset_env.sv is read, for a patch that places it above the
+# partitions.
 
+# SEQUENTIAL EQUIVALENCE
+# prove FOLDER, after FOLDER/miter.ys has stashed the two copies as gold and gate
+prove() {
+  local folder=$1
+  {
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    # No -ignore_gold_x, because once setundef has run it hides every bit at which the gold
+    # copy is 0 and the gate copy is 1.
+    echo "miter -equiv -flatten -make_assert gold gate miter"
+    echo "hierarchy -top miter"
+    # Every flop is on lane_clk once the other units are left out, so a reset acts in the
+    # cycle in which it is low.
+    echo "async2sync"
+    echo "dffunmap"
+    echo "setundef -zero -init"
+    echo "opt -fast -nosdff -nodffe"
+    echo "techmap"
+    echo "dfflegalize -cell \$_DFF_P_ 01"
+    echo "opt -fast -nosdff -nodffe"
+    echo "abc -g AND"
+    echo "opt_clean"
+    echo "write_aiger -zinit $folder/miter.aig"
+  } >> "$folder/miter.ys"
+  yosys -q -l "$folder/miter.log" -s "$folder/miter.ys" > /dev/null 2>&1 || return 1
+  (cd "$folder" && yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > dprove.log 2>&1) || return 1
+  grep -q "^Networks are equivalent" "$folder/dprove.log"
+}
+
+# WHOLE TOP
 # miter NAME PATCH SCAN_MODE(0, 1 or free) "UNITS LEFT OUT" ["MODELS"]
 miter() {
   local name=$1 patch=$2 scan=$3 cut=$4 models=${5:-}
@@ -36,6 +68,7 @@ miter() {
   local tests=()
   [[ " $models " == *" sram "* ]] && tests+=(tests/cases/proof_sram_2p.sv tests/cases/proof_sram_array.sv)
   [[ " $models " == *" pins "* ]] && tests+=(tests/cases/proof_mbist_pins.sv)
+  [[ " $models " == *" scan_env "* ]] && tests+=(tests/cases/proof_scan_reset_env.sv)
   rm -rf "$folder"
   for copy in gold gate; do
     mkdir -p "$folder/$copy"
@@ -100,28 +133,8 @@ miter() {
       echo "rename hstx_top $copy"
       echo "design -stash $copy"
     done
-    echo "design -copy-from gold -as gold gold"
-    echo "design -copy-from gate -as gate gate"
-    # No -ignore_gold_x, because once setundef has run it hides every bit at which the gold
-    # copy is 0 and the gate copy is 1.
-    echo "miter -equiv -flatten -make_assert gold gate miter"
-    echo "hierarchy -top miter"
-    # Every flop is on lane_clk once the other units are left out, so a reset acts in the
-    # cycle in which it is low.
-    echo "async2sync"
-    echo "dffunmap"
-    echo "setundef -zero -init"
-    echo "opt -fast -nosdff -nodffe"
-    echo "techmap"
-    echo "dfflegalize -cell \$_DFF_P_ 01"
-    echo "opt -fast -nosdff -nodffe"
-    echo "abc -g AND"
-    echo "opt_clean"
-    echo "write_aiger -zinit $folder/miter.aig"
   } > "$folder/miter.ys"
-  yosys -q -l "$folder/miter.log" -s "$folder/miter.ys" > /dev/null 2>&1 || return 1
-  (cd "$folder" && yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > dprove.log 2>&1) || return 1
-  grep -q "^Networks are equivalent" "$folder/dprove.log"
+  prove "$folder"
 }
 
 # LANE RELEASED LATE
@@ -147,59 +160,90 @@ lane_release() {
       echo "rename proof_lane_$copy $copy"
       echo "design -stash $copy"
     done
-    echo "design -copy-from gold -as gold gold"
-    echo "design -copy-from gate -as gate gate"
-    echo "miter -equiv -flatten -make_assert gold gate miter"
-    echo "hierarchy -top miter"
-    echo "async2sync"
-    echo "dffunmap"
-    echo "setundef -zero -init"
-    echo "opt -fast -nosdff -nodffe"
-    echo "techmap"
-    echo "dfflegalize -cell \$_DFF_P_ 01"
-    echo "opt -fast -nosdff -nodffe"
-    echo "abc -g AND"
-    echo "opt_clean"
-    echo "write_aiger -zinit $folder/miter.aig"
   } > "$folder/miter.ys"
-  yosys -q -l "$folder/miter.log" -s "$folder/miter.ys" > /dev/null 2>&1 || return 1
-  (cd "$folder" && yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > dprove.log 2>&1) || return 1
-  grep -q "^Networks are equivalent" "$folder/dprove.log"
+  prove "$folder"
+}
+
+# PARTITION ALONE
+# pair_miter NAME PATCH SCAN_MODE(0 or 1) TOP, with TOP hstx_lane_pair or proof_pair_scan_env
+pair_miter() {
+  local name=$1 patch=$2 scan=$3 top=$4
+  local folder=$work/$name
+  local pair
+  mapfile -t pair < <(python3 -c 'import json; print("\n".join(json.load(open("designs/hstx_lane_pair.json"))["files"]))')
+  pair+=(tests/cases/proof_scan_reset_env.sv)
+  rm -rf "$folder"
+  for copy in gold gate; do
+    mkdir -p "$folder/$copy"
+    cp --parents "${pair[@]}" "$folder/$copy"
+  done
+  patch -s -p1 -d "$folder/gate" < "$patch" || return 1
+  {
+    for copy in gold gate; do
+      echo "read_verilog -DFUNCTIONAL -lib $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+      echo "read_slang --top $top --single-unit --ignore-timing --ignore-assertions --blackboxed-module RM_IHPSG13_2P_256x32_c2_bm_bist ${pair[*]/#/$folder/$copy/}"
+      echo "hierarchy -top $top"
+      echo "proc"
+      echo "flatten"
+      echo "memory_map"
+      echo "opt_clean"
+      echo "expose -evert t:RM_*"
+      echo "delete -port w:scan_mode"
+      echo "connect -set scan_mode 1'b$scan"
+      echo "rename $top $copy"
+      echo "design -stash $copy"
+    done
+  } > "$folder/miter.ys"
+  prove "$folder"
 }
 
 # PROOFS
+# start KIND NAME ARGUMENTS, with KIND miter or pair_miter
 declare -A pids
 start() {
-  local name=$1
+  local kind=$1 name=$2
   shift
-  miter "$name" "$@" &
+  "$kind" "$@" &
   pids[$name]=$!
 }
 
-start space_ok_reset tests/cases/mutant_space_ok_reset.patch free "$tracker_out"
-start mbist_hold_reset_scan tests/cases/mutant_mbist_hold_reset.patch 1 "$lanes_out"
-start scan_reset_select_scan tests/cases/mutant_scan_reset_select.patch 1 "$lanes_out"
-start bank_0_every_replay tests/cases/mutant_26_bank_0_every_replay.patch 0 "$buffer_out" "sram pins"
-start bank_0_every_replay_scan tests/cases/mutant_26_bank_0_every_replay.patch 1 "$buffer_out" "sram idle_mbist"
+start miter space_ok_reset tests/cases/mutant_space_ok_reset.patch free "$tracker_out"
+start miter mbist_hold_reset_scan tests/cases/mutant_mbist_hold_reset.patch 1 "$lanes_out"
+start miter bank_0_every_replay tests/cases/mutant_26_bank_0_every_replay.patch 0 "$buffer_out" "sram pins"
+start miter bank_0_every_replay_scan tests/cases/mutant_26_bank_0_every_replay.patch 1 "$buffer_out" "sram idle_mbist"
 lane_release &
 pids[lane_late_release]=$!
+
+# Mutant 107 in scan mode is proved at the partition under tests/cases/proof_scan_reset_env.sv.
+# scan_reset_env shows that the environment passes every sequence the slices send, whatever
+# the partitions and the units left out do.
+env_cut="$lanes_out hstx_mbist_ctrl hstx_clkgen hstx_lane_pair"
+start miter scan_reset_env tests/cases/proof_scan_reset_env.patch 1 "$env_cut" scan_env
+start pair_miter scan_reset_select_pair tests/cases/mutant_scan_reset_select.patch 0 hstx_lane_pair
+start pair_miter scan_reset_select_pair_scan tests/cases/mutant_scan_reset_select.patch 1 proof_pair_scan_env
 
 # BAD INPUTS
 # A change that shows at the top's ports must come out different, or the miter proves nothing.
 # bad_bist_read shows only in a run that starts with the BIST enables high, which the pin
 # environment must let through. With free pins, a start edge in the last cycle of mbist_mode
 # lets mutant 26 reach mbist_fail, so the environment is what its proof rests on.
+# bad_pair_reset_two_edges loses a slot in the second cycle after a reset, which the scan
+# environment must let through, and bad_scan_reset_env blocks one that a slice can send.
+# With free partition inputs mutant 107 is different, as it is for mutant 26 without its pins.
 declare -A bads
 start_bad() {
-  local name=$1
+  local kind=$1 name=$2
   shift
-  miter "$name" "$@" &
+  "$kind" "$@" &
   bads[$name]=$!
 }
 
-start_bad bad_lane_reset tests/cases/proof_bad_lane_reset.patch 0 "$lanes_out"
-start_bad bad_bist_read tests/cases/proof_bad_bist_read.patch 0 "$buffer_out" "sram pins"
-start_bad bank_0_every_replay_free_pins tests/cases/mutant_26_bank_0_every_replay.patch 0 "$buffer_out" sram
+start_bad miter bad_lane_reset tests/cases/proof_bad_lane_reset.patch 0 "$lanes_out"
+start_bad miter bad_bist_read tests/cases/proof_bad_bist_read.patch 0 "$buffer_out" "sram pins"
+start_bad miter bank_0_every_replay_free_pins tests/cases/mutant_26_bank_0_every_replay.patch 0 "$buffer_out" sram
+start_bad miter bad_scan_reset_env tests/cases/proof_bad_scan_reset_env.patch 1 "$env_cut" scan_env
+start_bad pair_miter bad_pair_reset_two_edges tests/cases/proof_bad_reset_two_edges.patch 1 proof_pair_scan_env
+start_bad pair_miter scan_reset_select_free_inputs tests/cases/mutant_scan_reset_select.patch 1 hstx_lane_pair
 
 failed=0
 for name in "${!pids[@]}"; do
