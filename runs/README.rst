@@ -320,6 +320,26 @@ and hold is not judged before the clock tree.
      - 0 (router), DRC clean in sign-off
      - 313,394 with decap
      - `top_axil_balance.rst`
+   * - lane_pair-r14
+     - partition, release run at ca7553d, clean checkout
+     - GDS, ECO in two rounds, sign-off with --record and with --release (SIGNOFF PASS)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r15
+     - top, release run at ca7553d on the views of lane_pair-r14
+     - detailed route (still running when recorded)
+     - -0.17 at global route
+     - -0.37 at global route
+     - not judged
+     - 0
+     - 64 after the sixth router iteration
+     - n/a
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists

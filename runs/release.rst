@@ -1,0 +1,111 @@
+Release run
+===========
+
+The release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+ca7553d, with ``build/`` a link to an empty folder, followed by the release bars
+(``signoff run ... --release``) on each level in the same build. Nothing was reused from
+an earlier build. In the run table the partition is lane_pair-r14 and the top top-r15.
+The partition's flow ran at 8 threads, the top's at 12, and the partition's sign-off at 6
+threads beside the top's flow.
+
+Timeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - End (UTC)
+   * - partition, synthesis to routed database
+     - 10:40
+     - 11:11
+   * - partition, ECO (two rounds), views at three corners, fill
+     - 11:11
+     - 11:45
+   * - partition, sign-off with --record (28 checks)
+     - 11:45
+     - 12:29
+   * - partition, sign-off with --release (29 checks, 4 threads)
+     - 12:41
+     - 13:07
+   * - top, synthesis to global route
+     - 11:45
+     - 12:01
+   * - top, detailed route (12 threads)
+     - 12:01
+     - still running at 15:05
+
+The partition's detailed route took 23 minutes. The top's global route ended with no
+overflow and -0.17 ns of setup (TNS -0.37 ns) after its repair. Its detailed route went
+from 5,233 violations after the first iteration to 87 after the fourth in 40 minutes.
+The fifth iteration then held one worker for 2 h 10 min, with the other threads idle,
+before it ended at 64 violations. A stack read with gdb during that time showed the
+worker in the maze search of one net (FlexGridGraph::search under
+FlexDRWorker::route_queue). The tile was not identified. An earlier clean run of the same
+flow, cut off by a machine restart, held a worker in the same iteration for 72 minutes.
+
+Partition
+---------
+
+The partition's base database came out of the flow as in lane_pair-r13. Its ECO ended
+the first round at -0.88 ns on the kit's extraction and the second at +0.17 ns, with hold
+at +0.05 ns. Sign-off then passed every check, with and without the release bars::
+
+    SIGNOFF PASS hstx_lane_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS hstx_lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane_pair-r13
+     - lane_pair-r14 (release)
+   * - setup, slow corner, every mode (ns)
+     - +0.161
+     - +0.167 (u_lane_a.u_fifo.read_pointer[1] to head_data[30])
+   * - hold, fast corner (ns)
+     - +0.056
+     - +0.049 (live_data_q[2] to lane A bank 0 A_DIN[2])
+   * - clock pin slew, typical (ps)
+     - 57
+     - 57
+   * - port skew, func, slow (ns)
+     - 0.114
+     - 0.115
+   * - static IR drop, VDD and VSS (%)
+     - 0.025, 0.050
+     - 0.025, 0.050
+   * - power, workload window (mW)
+     - 32.49
+     - 32.49
+   * - cell area (um2)
+     - 378,669
+     - 378,642
+   * - antenna, DRC, LVS
+     - clean
+     - clean
+
+With --record, sign-off ran the kit's main deck with density and its extra rules, all
+clean. With --release it leaves the extra rules out for a block of over 10,000 cells and
+says so in a note.
+
+Top
+---
+
+The top's ECO, fill, sign-off and the project's own checks on the final netlists had not
+run when this record was written. Its figures will be added here from the same run.
+
+
+Not run or not judged
+---------------------
+
+* The partition's filled GDS was also read with a stricter copy of the kit's antenna
+  deck, in which each metal level counts only the diodes that it already reaches (15
+  minutes). It marks 14 gates inside the SRAM macros on 7 input nets, with cumulative
+  ratios from 203 to 236 against the deck's 200: two nets of lane A bank 0 near
+  (92, 1185) and (130, 1169), and five of lane B bank 1 near (760 to 784, 330 to 381).
+  The kit's deck as issued and sign-off's antenna check pass them. No diode was added.
+* The project's own checks (four-state simulation, scan shift and MBIST on the final
+  netlists, flat timing, physical checks) run after the top's sign-off in this target,
+  so they have not run on lane_pair-r14 yet.
