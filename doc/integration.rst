@@ -342,24 +342,33 @@ as the chip will read them. The top's views carry every open item below.
 Open items
 ==========
 
-The sign-off command passes the partition (run lane_pair-r13) and the top (run
-top-r14 after its second ECO round). These items remain open:
+The sign-off command passes the partition (runs lane_pair-r13 and lane_pair-r14)
+and the top (run top-r14 after its second ECO round). These items remain open:
 
 ==================  ==========================================================
 Item                Figure
 ==================  ==========================================================
-flat timing         setup -0.097 ns at the slow corner in func and mbist
-                    (u_regs.replay_timeout[0] to u_tracker.timer[7]), which
-                    the top's own sign-off reads at +0.03 ns, and input hold
-                    -0.0001 ns at the fast corner on io_msg_data in every mode
-full rebuild        ``make signoff`` has not run once whole from a clean
-                    checkout
+full rebuild        ``make signoff`` from a clean checkout at commit ca7553d
+                    signed off the partition (lane_pair-r14, also with the
+                    release bars), and the top's part had not finished its
+                    route after the antenna repair
+top route time      the top's detailed route took 3 h 23 min on 12 threads,
+                    most of it one worker alone near the descriptor macros
+stricter antenna    7 nets into the partition's SRAM pins at cumulative
+reading             ratios of 203 to 236 against 200 (lane_pair-r14), which
+                    the kit's deck as issued and sign-off pass
 ==================  ==========================================================
+
+Flat timing of the top with its four partitions passes in every mode on top-r14
+and lane_pair-r13, with setup +0.037 ns at the slow corner and hold +0.041 ns at
+the fast corner, when it reads the cell Liberty that the flow and sign-off read
+(revision 0.1.3). On revision 0.1.4 of the kit's library the top's worst setup
+path reads about 0.1 ns worse.
 
 The top's sign-off times each partition through its Liberty view, so the
 top's slacks above are those of that view. The scan shift through all 25 chains
 and the MBIST simulation with its stuck-bit cases pass on the final netlists of
 top-r14 with slow-corner SDF. The top's DRC in sign-off runs the kit's main deck
 with density, and leaves out the kit's extra rules, which the partition's
-sign-off runs. The block holds 89,591 placed cells (4 x 17,983 + 17,659, runs
-lane_pair-r13 and top-r14) against the planned 78,000.
+sign-off runs. The block holds 89,583 placed cells (4 x 17,981 + 17,659, runs
+lane_pair-r14 and top-r14) against the planned 78,000.

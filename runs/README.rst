@@ -332,12 +332,12 @@ and hold is not judged before the clock tree.
      - `release.rst`
    * - top-r15
      - top, release run at ca7553d on the views of lane_pair-r14
-     - detailed route (still running when recorded)
+     - detailed route in 3 h 23 min, second route after the antenna repair running
      - -0.17 at global route
      - -0.37 at global route
      - not judged
      - 0
-     - 64 after the sixth router iteration
+     - 0 after the first route, 28 in the second when recorded
      - n/a
      - `release.rst`
    * - netlist-checks

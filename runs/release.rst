@@ -34,16 +34,38 @@ Timeline
      - 12:01
    * - top, detailed route (12 threads)
      - 12:01
-     - still running at 15:05
+     - 15:24
+   * - top, antenna repair and second detailed route
+     - 15:24
+     - still running at 16:00
 
 The partition's detailed route took 23 minutes. The top's global route ended with no
-overflow and -0.17 ns of setup (TNS -0.37 ns) after its repair. Its detailed route went
-from 5,233 violations after the first iteration to 87 after the fourth in 40 minutes.
-The fifth iteration then held one worker for 2 h 10 min, with the other threads idle,
-before it ended at 64 violations. A stack read with gdb during that time showed the
-worker in the maze search of one net (FlexGridGraph::search under
-FlexDRWorker::route_queue). The tile was not identified. An earlier clean run of the same
-flow, cut off by a machine restart, held a worker in the same iteration for 72 minutes.
+overflow and -0.17 ns of setup (TNS -0.37 ns) after its repair. Its detailed route took
+12,179 s (3 h 23 min) on 12 threads::
+
+    [INFO DRT-0199]   Number of violations = 5233.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 87.        (iteration 4, 12:40)
+    [INFO DRT-0199]   Number of violations = 64.        (iteration 5, 14:50)
+    [INFO DRT-0195] Start 9th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    Took 12179 seconds: detailed_route ...
+
+The fifth iteration held one worker for 2 h 10 min with the other threads idle. A stack
+read with gdb during that time showed the worker in the maze search of one net
+(FlexGridGraph::search under FlexDRWorker::route_queue). The route after the antenna
+repair then started again from 6,116 violations and held one worker again in its seventh
+iteration, at 28 violations. An earlier clean run of the same flow, cut off by a machine
+restart, held a worker in the same fifth iteration for 72 minutes, and top-r14 one for
+30 minutes in its eleventh.
+
+The violations left after the fifth iteration of the second route lie in two bands: 23
+shorts on Metal5 and Metal4 at y 1,722 to 1,735 um, between x 600 and 1,260 um, and 5
+at x 2,500 to 2,650 um. These are the north edges of the two descriptor macros
+(u_tracker.u_table_high from x 627 to 1,224 um and u_table_low from x 2,450 to 3,047 um,
+both up to y 1,725 um, pins facing north), where every macro pin escapes into the 60 um
+between the macro and the north supply rings, beside the pass-through bus and the
+strip's own nets (bist_en, slot_addr and repair buffers among the shorted nets). We take
+this band to hold the slow tile, but the worker's box was not read.
 
 Partition
 ---------
@@ -94,7 +116,8 @@ Top
 ---
 
 The top's ECO, fill, sign-off and the project's own checks on the final netlists had not
-run when this record was written. Its figures will be added here from the same run.
+run when this record was written, so the top has no figure from the release run beyond
+global route. The top figures of the README remain those of top-r14.
 
 
 Not run or not judged

@@ -14,8 +14,9 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 The partition is signed off in the release run, a clean `make signoff` at commit ca7553d:
 SIGNOFF PASS with 28 checks (recorded in runs/signoff.csv), and SIGNOFF PASS with the
 release bars (29 checks), on run lane_pair-r14. The top's part of that run was still in
-its flow when the figures below were written: its detailed route held one worker for
-2 h 10 min in the fifth iteration (runs/release.rst). The top figures are therefore those
+its flow when the figures below were written: its detailed route took 3 h 23 min, with
+one worker alone for 2 h 10 min, and the route after the antenna repair was slow again
+(runs/release.rst). The top figures are therefore those
 of run top-r14 on an earlier build (SIGNOFF PASS after its two ECO rounds, built step by
 step, not from one clean run). The design is **not yet signed off as a whole**, and
 release 1.0 is not made. Every open item is listed below.
@@ -139,13 +140,19 @@ Open:
 
 - The release run. `make signoff` from a clean checkout at commit ca7553d finished the
   partition with SIGNOFF PASS and passed its release bars. The top's detailed route in
-  the same run held one worker for 2 h 10 min in the fifth iteration, and the top's ECO,
-  sign-off and the project's own checks on the final netlists had not run when this was
-  written. Release 1.0 is not made, and the checklist on a released GDS is not filled.
-- The same slow worker came back in every top route of the last builds: 30 minutes in
-  the eleventh iteration of top-r14, 72 minutes in the fifth iteration of an earlier
-  clean run that was cut off, and 2 h 10 min here. It is the main risk for a rebuild
-  within a working day and has not been traced to its tile.
+  the same run took 3 h 23 min and reached 0 violations, and its route after the antenna
+  repair was still running at 16:00 UTC. The top's ECO, sign-off and the project's own
+  checks on the final netlists had not run. Release 1.0 is not made, and the checklist
+  on a released GDS is not filled.
+- The top's detailed route is too slow for a rebuild within a working day. In every
+  route of the last builds one worker held the run alone for a long time: 30 minutes in
+  top-r14, 72 minutes in an earlier clean run that was cut off, 2 h 10 min in the fifth
+  iteration here, and again in the route after the antenna repair. The violations left
+  at those points lie on Metal4 and Metal5 along the north edges of the two descriptor
+  macros (y 1,722 to 1,735 um), where the macros' north-facing pins escape into the 60 um
+  below the north supply rings beside the pass-through bus. The worker's own tile was not
+  read (runs/release.rst). Fixes to weigh are wider room between the macros and the
+  rings, or the pass-through bus kept off Metal5 over the macros.
 - A stricter reading of the kit's antenna deck, in which each metal level counts only
   the diodes that it already reaches, marks 7 nets into the SRAM input pins of
   lane_pair-r14 (14 gates inside the macros) at cumulative ratios of 203 to 236 against
