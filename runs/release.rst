@@ -37,7 +37,10 @@ Timeline
      - 15:24
    * - top, antenna repair and second detailed route
      - 15:24
-     - still running at 16:00
+     - about 16:20, 0 violations, 27 antenna nets left
+   * - top, antenna repair and third detailed route
+     - about 16:20
+     - still running at 16:35
 
 The partition's detailed route took 23 minutes. The top's global route ended with no
 overflow and -0.17 ns of setup (TNS -0.37 ns) after its repair. Its detailed route took
@@ -54,7 +57,8 @@ The fifth iteration held one worker for 2 h 10 min with the other threads idle. 
 read with gdb during that time showed the worker in the maze search of one net
 (FlexGridGraph::search under FlexDRWorker::route_queue). The route after the antenna
 repair then started again from 6,116 violations and held one worker again in its seventh
-iteration, at 28 violations. An earlier clean run of the same flow, cut off by a machine
+iteration, at 28 violations, and ended at 0 violations with 27 nets still over the
+antenna rules, so a third repair and route followed. An earlier clean run of the same flow, cut off by a machine
 restart, held a worker in the same fifth iteration for 72 minutes, and top-r14 one for
 30 minutes in its eleventh.
 
