@@ -87,6 +87,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_order.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+# Four rows along each descriptor macro's pin edge stay free of rows and cells, so the
+# 266 pins and the strip's nets that leave Metal5 over the macro have room to turn.
+export DESCRIPTOR_PIN_CHANNEL = 15
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TOP_RAIL_WIDTH = 20
 export POST_PDN_TCL = $(FLOW_DIR)/rails.tcl
