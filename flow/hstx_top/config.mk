@@ -132,6 +132,11 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
 export SPARE_PITCH = 180
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/port_buffer.tcl
+# The channels under the descriptor macros are blocked over their whole 1,540 um, and the
+# repair can put a buffer midway along a net that crosses one, about 770 um from the
+# nearest free row. The stock limit of 100 rows (378 um) stopped detailed placement on
+# such a buffer. The limits are in microns, the horizontal one the stock 500 sites.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {240 800}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_drop.tcl
 
 # CLOCK TREE
