@@ -90,9 +90,6 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 # Four rows along each descriptor macro's pin edge stay free of rows and cells, so the
 # 266 pins and the strip's nets that leave Metal5 over the macro have room to turn.
 export DESCRIPTOR_PIN_CHANNEL = 15
-# Metal5 is kept free over the 4.8 um between the macro grid's last stripe and the pins,
-# less the layer's spacing to that stripe.
-export DESCRIPTOR_EDGE_METAL5 = 4.5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TOP_RAIL_WIDTH = 20
 export POST_PDN_TCL = $(FLOW_DIR)/rails.tcl
@@ -129,12 +126,7 @@ export PLACE_DENSITY = 0.42
 # Timing-driven global placement stays off with scan flops in the netlist on this kit.
 # Setup is repaired once the nets are buffered instead.
 export GPL_TIMING_DRIVEN = 0
-export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-# No net is left longer than 600 um after the placement repair. In the detailed route
-# of the pin channel trial the last violations sat on nets of up to 2,200 um (fb_out and
-# the slice nets), and each one gave the router a worker over its whole span that ran
-# alone for a long time.
-export TOP_MAX_WIRE_LENGTH = 600
+export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 # Spare groups at a pitch of 180 um. Points on a partition move into the nearest channel
 # or strip, and each partition holds its own groups.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl

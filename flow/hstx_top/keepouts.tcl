@@ -111,18 +111,6 @@ foreach inst [$block getInsts] {
     set blockage_north [expr {max($blockage_north, [$row_box yMax])}]
     incr cut
   }
-  # Metal5 over the last microns of the macro, beside its pins, carries no signal wire, so
-  # that wires crossing the macro and wires turning down to its pins meet in the channel.
-  set metal5 [[ord::get_db_tech] findLayer Metal5]
-  set edge_keepout [ord::microns_to_dbu $::env(DESCRIPTOR_EDGE_METAL5)]
-  if {$band_south == [$box yMax]} {
-    odb::dbObstruction_create $block $metal5 [$box xMin] [expr {[$box yMax] - $edge_keepout}] \
-      [$box xMax] [$box yMax]
-  } else {
-    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] \
-      [$box xMax] [expr {[$box yMin] + $edge_keepout}]
-  }
-
   create_blockage -region [list [ord::dbu_to_microns $band_west] [ord::dbu_to_microns $blockage_south] \
     [ord::dbu_to_microns $band_east] [ord::dbu_to_microns $blockage_north]]
   utl::info FLW 972 [format "%s: %d rows cut over x %.1f to %.1f um, y %.1f to %.1f um" \
