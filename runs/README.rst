@@ -340,6 +340,56 @@ and hold is not judged before the clock tree.
      - 0 after the first route, 28 in the second when recorded
      - n/a
      - `release.rst`
+   * - top-e6
+     - top, rows cut along the descriptor pin edges (commit fb6cfff), views of lane_pair-r14
+     - detailed route with the antenna loop, 2 h 39 min; taken on as top-r17
+     - -0.14 at global route
+     - -0.26 at global route
+     - not judged
+     - 0
+     - 0, 1 antenna net left
+     - n/a
+     - `top_route_time.rst`
+   * - top-e7
+     - top, as top-e6 with nets split at 600 um and Metal5 kept off the pin edge
+     - global route
+     - -0.47
+     - -1.01
+     - not judged
+     - 0
+     - not run
+     - n/a
+     - `top_route_time.rst`
+   * - lane_pair-r15
+     - partition, second release attempt (commits fb6cfff and 86e1b91), clean checkout
+     - GDS, ECO in two rounds, sign-off with --record and with --release (SIGNOFF PASS)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r16
+     - top, second release attempt at 86e1b91 on the views of lane_pair-r15 (as top-e7)
+     - detailed route, stopped in its sixth iteration
+     - -0.46 at global route
+     - -1.03 at global route
+     - not judged
+     - 0
+     - 662 after the fifth iteration
+     - n/a
+     - `top_route_time.rst`
+   * - top-r17
+     - top, the routed database of top-e6 (flow of 6e6b8ff) on views equal to lane_pair-r15's
+     - GDS, ECO in two rounds, fill, sign-off with --record (SIGNOFF PASS), built step by step
+     - +0.128 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 315,143 with decap
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -365,6 +415,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r17 with
+its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

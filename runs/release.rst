@@ -1,15 +1,19 @@
-Release run
-===========
+Release runs
+============
 
-The release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
-ca7553d, with ``build/`` a link to an empty folder, followed by the release bars
-(``signoff run ... --release``) on each level in the same build. Nothing was reused from
-an earlier build. In the run table the partition is lane_pair-r14 and the top top-r15.
-The partition's flow ran at 8 threads, the top's at 12, and the partition's sign-off at 6
-threads beside the top's flow.
+A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, with
+``build/`` a link to an empty folder, followed by the release bars (``signoff run ...
+--release``) on each level in the same build. The first attempt, at commit ca7553d, made
+the partition lane_pair-r14 and the top top-r15, and was stopped in the top's detailed
+route. The second, at commits fb6cfff and 86e1b91, made lane_pair-r15 and top-r16, and
+is described at the end. The partition's flow ran at 8 threads, the top's at 12, and the
+partition's sign-off at 6 threads beside the top's flow.
+
+First attempt
+-------------
 
 Timeline
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -68,11 +72,11 @@ at x 2,500 to 2,650 um. These are the north edges of the two descriptor macros
 (u_tracker.u_table_high from x 627 to 1,224 um and u_table_low from x 2,450 to 3,047 um,
 both up to y 1,725 um, pins facing north), where every macro pin escapes into the 60 um
 between the macro and the north supply rings, beside the pass-through bus and the
-strip's own nets (bist_en, slot_addr and repair buffers among the shorted nets). We take
-this band to hold the slow tile, but the worker's box was not read.
+strip's own nets (bist_en, slot_addr and repair buffers among the shorted nets). The run
+record of the top's route time (top_route_time.rst) follows this band to its fix.
 
 Partition
----------
+~~~~~~~~~
 
 The partition's base database came out of the flow as in lane_pair-r13. Its ECO ended
 the first round at -0.88 ns on the kit's extraction and the second at +0.17 ns, with hold
@@ -117,15 +121,15 @@ clean. With --release it leaves the extra rules out for a block of over 10,000 c
 says so in a note.
 
 Top
----
+~~~
 
-The top's ECO, fill, sign-off and the project's own checks on the final netlists had not
-run when this record was written, so the top has no figure from the release run beyond
-global route. The top figures of the README remain those of top-r14.
+The attempt was stopped at 16:35 in the top's third route, when the working session
+ended. The top's ECO, fill, sign-off and the project's own checks on the final netlists
+never ran, so top-r15 has no figure beyond global route.
 
 
 Not run or not judged
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 * The partition's filled GDS was also read with a stricter copy of the kit's antenna
   deck, in which each metal level counts only the diodes that it already reaches (15
@@ -135,4 +139,99 @@ Not run or not judged
   The kit's deck as issued and sign-off's antenna check pass them. No diode was added.
 * The project's own checks (four-state simulation, scan shift and MBIST on the final
   netlists, flat timing, physical checks) run after the top's sign-off in this target,
-  so they have not run on lane_pair-r14 yet.
+  so they never ran on lane_pair-r14.
+
+Second attempt
+--------------
+
+The second attempt ran in a fresh clone and an empty build folder. It started at 17:13
+at commit fb6cfff, which carries the pin channel of trial top-e6. At 18:31, with the
+partition finished and its sign-off under way, the run was stopped, and ``make signoff
+SIGNOFF_FLAGS=--record`` was started again in the same clone at commit 86e1b91, with the
+top's folder and the sign-off folder removed. No partition input differs between the two
+commits. The second invocation found the partition's flow current up to its routed
+database, made its GDS again, and from there ran its ECO, views and fill, its sign-off,
+and the whole top.
+
+Partition
+~~~~~~~~~
+
+The partition is lane_pair-r15. Its views are byte-identical to those of lane_pair-r14,
+and sign-off wrote the same 16 figures to runs/signoff.csv::
+
+    SIGNOFF PASS hstx_lane_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS hstx_lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The second line is ``signoff run signoff/hstx_lane_pair.toml -j 4 --release`` on the
+same build, the command that ``make release`` gives, run by hand beside the top's route.
+``make handoff-pair`` then wrote the partition's hand-off views and read each back
+(Yosys links the netlist with 15,887 cells, and with 149,544 with physical cells).
+
+Top
+~~~
+
+The top of this attempt, top-r16, carried two changes of commit 86e1b91 that made its
+detailed route far worse (top_route_time.rst). It was stopped at 20:14 in the route's
+sixth iteration, and commit 6e6b8ff took both changes out, which makes the flow that of
+fb6cfff again.
+
+The top was then taken from the routed database of trial top-e6, which ran that flow on
+partition views byte-identical to lane_pair-r15's. In the run table this is top-r17. Its
+ECO, fill, sign-off with --record, the project's own checks and the release bars ran
+step by step in that trial's build, beside lane_pair-r15's build, with the same make
+targets and sign-off commands as ``make signoff`` and ``make release``.
+
+The ECO read setup at -0.99 ns on 55 endpoints before its first round, -0.78 ns after
+it and -0.84 ns on 3 endpoints after the second, all on the AXI read data paths from the
+tracker's status into ``u_regs.s_axil_rdata``. Hold ended at +0.056 ns. Sign-off reads
+the worst of these paths, into ``s_axil_rdata[18]``, at +0.457 ns, so the ECO's view is
+about 1.3 ns pessimistic there. The ECO session loads all three corners, as the flow's
+constraints note for the divided clock; this was not traced further. Sign-off of the
+result passed every check::
+
+    PASS  lvs          11 of 11 items passed, 1388 s
+    PASS  drc          3 of 3 items passed, 2464 s
+    SIGNOFF PASS hstx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r14
+     - top-r17
+   * - setup, slow corner, func and mbist (ns)
+     - +0.035
+     - +0.128 (``oldest_seq[0]`` to ``replay_state[1]``)
+   * - hold, fast corner (ns)
+     - +0.051
+     - +0.020 (``vid_tdata[117]`` to ``u_video.entry_data[1][117]``)
+   * - port skew, lane_clk, axil_clk, fb_clk (ns)
+     - within 0.5
+     - 0.445, 0.432, 0.014
+   * - clock pin slew, typical (ps)
+     - under 150
+     - 106
+   * - static IR drop, VDD and VSS (%)
+     - 0.34, 0.25
+     - 0.33, 0.30
+   * - power with the four partitions (mW)
+     - 163.4
+     - 162.6
+   * - cell area (um2)
+     - 313,394
+     - 315,143
+   * - placed cells without fillers
+     - 17,659
+     - 17,839
+
+``make handoff-top`` in the same build then wrote the top's views and read each back:
+the LEF with 1,113 signal pins, Liberty at three corners with 1,115 pins matching the
+abstract, SPEF at three corners, SDC for every mode, and the netlists (14,599 cells, and
+194,463 with physical cells). ``make layout-image`` drew runs/hstx_top_merged.png from
+the merged GDS.
+
+The stricter antenna deck on the merged GDS (31 minutes on 3 threads) marks 108 items:
+14 gates of the partition, at the same places as in the partition's own GDS and all in
+u_pair0, so the deck appears to report the partition cell once, and 8 gates on 3 of the
+top's own nets in the strip, near (1,541, 1,808 to 1,820),
+(1,188, 1,774) and (472, 1,638) um, each on the levels from Metal3 or Metal4 up.
