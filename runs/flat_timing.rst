@@ -66,3 +66,20 @@ Not done
 The design was not timed against revision 0.1.4 beyond this comparison. A chip team
 that signs off with 0.1.4 should expect the top's worst setup path to read about 0.1 ns
 worse, which is more than the margin of top-r14.
+
+On top-r17 and lane_pair-r15
+----------------------------
+
+``make flat-timing`` on the sign-off outputs of the second release attempt::
+
+    mode   corner check    WNS (ns)     TNS (ns)   boundary  seconds  result
+    func   slow  setup      0.1279       0.0000     0.3989       56  PASS
+    func   fast  hold       0.0107       0.0000     0.1428       53  PASS
+    shift  slow  setup      9.5878       0.0000     9.5878       52  PASS
+    shift  fast  hold       0.0107       0.0000     0.1428       55  PASS
+    mbist  slow  setup      0.1279       0.0000     0.3989       53  PASS
+    mbist  fast  hold       0.0107       0.0000     0.1428       61  PASS
+
+The partitions' port registers are clocked 0.23 ns after the top's at the slow corner on
+average, from -0.07 ns (u_pair3) to +0.53 ns (u_pair1). The worst boundary hold is
++0.143 ns at the fast corner, into u_pair1.

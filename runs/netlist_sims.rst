@@ -229,3 +229,23 @@ Chain 3's misses match the shift hold that sign-off and flat timing report on to
 (-0.69 ns flat at the fast corner). The MBIST setup miss of top-r6 is gone. The bench
 now drives the design's control inputs from a module process, and sign-off's gatesim
 passes at the top (24 of 24 on top-r7), so the AXI trace above no longer applies.
+
+On lane_pair-r15 and top-r17
+----------------------------
+
+The same targets ran on the final databases of the second release attempt: the
+partition after its ECO (lane_pair-r15) and the top after its two ECO rounds (top-r17),
+with SDF written from each database at the slow corner on the sign-off parasitics:
+
+=========================================  =============================================
+Check                                      Result
+=========================================  =============================================
+Four-state simulation, both levels         PASS, no control output unknown after reset
+Partition scan, 4 chains                   72 bits compared a chain, 0 mismatches, PASS
+Top scan chains 0 to 4                     0 mismatches, PASS
+16 partition chains through the top        0 mismatches, PASS
+MBIST, good macros                         PASS, mbist_fail low
+MBIST, three stuck-bit cases               mbist_fail raised in each, as expected
+=========================================  =============================================
+
+These are 25 of 25 chains and every MBIST case. The fast corner was not simulated.

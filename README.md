@@ -9,17 +9,18 @@ framer, sequence tracker with its two descriptor macros, scheduler, AXI4-Lite re
 MBIST controller and a 144-bit frame-buffer pass-through. Four copies of the hardened
 two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer macros.
 
-![Top after routing](runs/hstx_top_route.png)
+![Merged and filled top layout](runs/hstx_top_merged.png)
 
-The partition is signed off in the release run, a clean `make signoff` at commit ca7553d:
-SIGNOFF PASS with 28 checks (recorded in runs/signoff.csv), and SIGNOFF PASS with the
-release bars (29 checks), on run lane_pair-r14. The top's part of that run was still in
-its flow when the figures below were written: its detailed route took 3 h 23 min, with
-one worker alone for 2 h 10 min, and the route after the antenna repair was slow again
-(runs/release.rst). The top figures are therefore those
-of run top-r14 on an earlier build (SIGNOFF PASS after its two ECO rounds, built step by
-step, not from one clean run). The design is **not yet signed off as a whole**, and
-release 1.0 is not made. Every open item is listed below.
+Both levels have passed the sign-off command, but not yet in one clean run. The
+partition passed in the second release attempt, a `make signoff` from a clean checkout
+(run lane_pair-r15, commit 86e1b91): SIGNOFF PASS with 28 checks, recorded in
+runs/signoff.csv, and SIGNOFF PASS with the release bars (29 checks). The top's part of
+that attempt carried a flow change that made its detailed route much worse, and it was
+stopped. The top figures below come from run top-r17, the routed database of trial
+top-e6 taken through the ECO, fill and sign-off step by step: SIGNOFF PASS with 30
+checks, recorded. top-e6 ran the flow of commit 6e6b8ff on partition views that are
+byte-identical to those of lane_pair-r15. Release 1.0 is therefore not made, and the
+design is **not signed off as a whole** (see Release 1.0 below).
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
@@ -31,47 +32,70 @@ mismatch for each descriptor table in the MBIST controller (top setup, review ro
 
 ## Targets
 
-Partition figures come from the sign-off command's run on lane_pair-r14, the release run
-at commit ca7553d, recorded in runs/signoff.csv. Top figures come from its run on top-r14
-after its second ECO round (the flow of commit c7cd9c7 on 8 threads, on the views of
-lane_pair-r13, an earlier build that no longer exists), with the figures of the same run
-before its ECO where they differ. The final-netlist simulations and the top's physical
-checks ran on top-r14 and lane_pair-r13. Runs are recorded in [runs/](runs/README.rst).
+Partition figures come from the sign-off command's run on lane_pair-r15 and top figures
+from its run on top-r17, both recorded in runs/signoff.csv. Flat timing, the final-netlist
+simulations and the physical checks ran on top-r17 with lane_pair-r15. Runs are
+recorded in [runs/](runs/README.rst), the release attempts in runs/release.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Video accepted without resends | at least 15 of 16 cycles (93.75%) | 94.03% on the worst line length, acknowledgments at the specified 388 cycles | bench test=workload | met |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r14 sign-off | met |
-| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r14 sign-off | met |
-| Setup, slow corner, top | as above | +0.035 ns after the second ECO round; -0.381 ns on 3 endpoints after the first (a chain of ten rebuffer cells); -0.502 ns on 39 endpoints before the ECO | top-r14 sign-off | met |
-| Hold, top | as above | +0.051 ns, worst at the fast corner, after the ECO; -0.105 ns at the slow corner on 24 descriptor A_DIN pins before it | top-r14 sign-off | met |
-| Slew, capacitance, fanout, top | the cells' limits | met after the ECO; 4 slew and 2 capacitance pins before it | top-r14 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | setup +0.037 ns (func, mbist) and +10.92 ns (shift) at the slow corner, hold +0.041 ns at the fast corner, +0.138 ns across a partition boundary, with the flow's cell Liberty (revision 0.1.3) | `make flat-timing` on top-r14 and lane_pair-r13 | met |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; the top passes all 33 clock items before and after its ECO | lane_pair-r14, top-r14 sign-off | met |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,700 um2 | top-r14 | met |
-| Partition utilization | 52% | 52.6% after placement, 57.9% after routing with the tree, repair and decap | lane_pair-r13 | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | top-r14 | met |
-| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r14 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.34% (VDD), 0.25% (VSS) at the workload's power, six taps a rail on TopMetal2 | top-r14 sign-off | met |
-| Antenna | no violation | 0 in the partition and at the top by sign-off's antenna check; the kit's deck made stricter (each metal level judged with the diodes it reaches) marks 7 nets into the partition's SRAM pins at a cumulative ratio of 203 to 236 against 200 | lane_pair-r14, top-r14; the stricter deck on lane_pair-r14 | met by sign-off, see Open |
-| Decap | at least 5% of cell area | 6.00% in the partition; 6.00% at the top | `make *-physical` | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition; 126.5 um at the top | `make *-physical` | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r14, top-r14 | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top after the ECO: DRC (main deck with density) and LVS against the partition views clean | lane_pair-r14, top-r14 sign-off | met |
-| Size | about 78,000 placed cells, 18 SRAMs | 89,583 placed cells and 18 SRAMs (see below) | lane_pair-r14, top-r14 | reported |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r15 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r15 sign-off | met |
+| Setup, slow corner, top | as above | +0.128 ns (func, mbist) | top-r17 sign-off | met |
+| Hold, top | as above | +0.020 ns at the fast corner | top-r17 sign-off | met |
+| Slew, capacitance, fanout | the cells' limits | met at both levels, every mode and corner | lane_pair-r15, top-r17 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.128 ns (func, mbist) and +9.59 ns (shift) at the slow corner, hold +0.011 ns at the fast corner, +0.143 ns across a partition boundary | `make flat-timing` on top-r17 and lane_pair-r15 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 106 ps, skew 0.445 ns (lane_clk), 0.432 ns (axil_clk), 0.014 ns (fb_clk) | lane_pair-r15, top-r17 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,700 um2 | top-r17 | met |
+| Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r15, `make lane_pair-physical` | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | top-r17 | met |
+| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r15 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.30% (VSS) at the workload's power (162.6 mW with the four partitions), six taps a rail on TopMetal2 | top-r17 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check and the kit's deck; a stricter reading of the deck marks 7 nets in the partition and 3 top nets (see Open) | lane_pair-r15, top-r17 | met by sign-off, see Open |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r15, top-r17 sign-off | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r15, top-r17 sign-off | met |
+| Size | about 78,000 placed cells, 18 SRAMs | 89,763 placed cells and 18 SRAMs (see below) | lane_pair-r15, top-r17 | reported |
 
 Cell counts, standard cells without fillers:
 
 | Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
 |---|---|---|---|
 | hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,981 | 1,496, 447, 195, 450, 1,903, 3,699 |
-| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,659 | 746, 2,128, 1,680, 950, 1,576, 1,483 |
+| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,839 | 702, 2,351, 1,661, 950, 1,585, 1,483 |
 
 Synthesized counts are from sign-off's size check, placed counts from the routed
-databases read with odb (partition lane_pair-r14, top top-r14). Ties are counted among
-the placed cells because every flop of the kit has a reset pin and a flop without a reset
-takes a tie cell. The placed total is 4 x 17,981 + 17,659.
+databases read with odb (lane_pair-r15, top-r17). Ties are counted among the placed cells
+because every flop of the kit has a reset pin and a flop without a reset takes a tie
+cell. The placed total is 4 x 17,981 + 17,839.
+
+## Release 1.0
+
+Release 1.0 is not made. A release is `make signoff` from a clean checkout at one commit,
+followed by the release bars on each level, and no run has yet done that for the top.
+What exists is a release candidate: the partition of lane_pair-r15 from the clean
+checkout, and the top of top-r17, whose flow matches commit 6e6b8ff but whose database
+was built step by step (runs/release.rst). The partition passes the release bars
+(lane_pair-r15). The release bars on the top of top-r17 were still running when this
+file was written. The checklist below was read on the candidate's merged, filled GDS.
+
+| Item | Requirement | Candidate (top-r17 with lane_pair-r15) | Run |
+|---|---|---|---|
+| Antenna | no violation | 0 by sign-off and by the kit's deck as issued, both levels | top-r17 and lane_pair-r15 sign-off |
+| Fill and density | the kit's density rules | pass on the merged GDS and the partition's GDS | top-r17 and lane_pair-r15 sign-off |
+| Decap share | at least 5% of cell area | 6.00% at each level | `make *-physical` |
+| Spare-cell distance | at most 150 um | 119.6 um (partition), 122.5 um (top) | `make *-physical` |
+| DRC, merged GDS with fill | clean, no waiver | clean (main deck with density; the partition inside with its extra rules in its own run) | top-r17 and lane_pair-r15 sign-off |
+| LVS | clean, no waiver | clean at both levels, the top against the partition views | top-r17 and lane_pair-r15 sign-off |
+| Outline | 2:1 | 3,674.16 x 1,837.08 um | top-r17 |
+| Channels | at most 40 um | 39.84 um | `make top-physical` |
+| Pin edges | by interface | every pin group on its edge | `check_floorplan.py` on the placed database of top-r17 (26 of 26 passed) |
+| Routing layers | partition Metal1 to Metal5, top adds TopMetal2 | pass | sign-off routing check, both levels |
+| Static IR drop | 2% at 1.25 times the peak workload, the levels' drops added | worst rails 0.050% (partition) plus 0.33% (top) at the workload, 0.376%; scaled by 1.25, since a static drop is linear in the current, 0.47% | lane_pair-r15, top-r17 sign-off |
+| Supply taps | six a rail on TopMetal2, three north and three south | six a rail, given to sign-off as power sources | top-r17 sign-off |
 
 ## What is closed and what is open
 
@@ -87,11 +111,16 @@ Closed:
   specification's acknowledgment delay on its line lengths, and a resend with a full
   buffer that closes the packet under way. Design, bench, coverage and mutants pass at
   both levels in CI; hstx_axil_regs is back in the mutation draw.
-- The partition from a clean checkout to a signed-off, filled GDS in one run of
-  `make signoff` at commit ca7553d: SIGNOFF PASS (lane_pair-r14, 28 checks, recorded)
-  and SIGNOFF PASS with the release bars (29 checks).
-- The top from RTL to a signed-off, merged and filled GDS: SIGNOFF PASS (top-r14 after
-  its two ECO rounds, 30 checks, recorded in runs/signoff.csv).
+- The partition from a clean checkout to a signed-off, filled GDS in `make signoff`,
+  twice: at commit ca7553d (lane_pair-r14) and in the second release attempt
+  (lane_pair-r15, commit 86e1b91), each with SIGNOFF PASS (28 checks, recorded) and
+  SIGNOFF PASS with the release bars (29 checks). The two give the same figures.
+- The top from RTL to a signed-off, merged and filled GDS: SIGNOFF PASS (top-r17 after
+  its two ECO rounds, 30 checks, recorded in runs/signoff.csv), built step by step.
+- The top's detailed route now converges in 44 minutes instead of 3 h 23 min. Rows are
+  cut over a 15 um band along each descriptor macro's pin edge, so no cells, rails or
+  via stacks crowd the place where the strip's wires over the macro turn down to its
+  pins (runs/top_route_time.rst). Splitting long nets at 600 um was tried and taken out.
 - An ECO stage on the routed database at both levels, repairing on the kit's extraction
   (runs/eco.rst). At the top it sizes cells rather than buffering.
 - The top's scan chains linked by placement, which ended the die-wide nets of top-r6 and
@@ -116,20 +145,20 @@ Closed:
   the tracker's window paths. Sign-off of the result passes every check.
 - `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at three
   corners, netlists with and without physical cells, SPEF, SDC by mode) and reads each
-  back; it passed on lane_pair-r13 and top-r14 in 3 minutes. doc/integration.rst gives
+  back; it passed on lane_pair-r15 and top-r17, a few minutes a level. doc/integration.rst gives
   the chip team the pins, budgets, resets, test and power.
 - Each video slice has its own copy of the take flag and the skid buffer's read pointer,
   which removed the -2.15 ns slot fan-out of top-r7.
 - The shift constraints give the pass-through ports and the chain ends a budget from the
   pass-through registers as well, which removed the -1.51 ns output hold to scan_out_1.
 - The bench's resets fall after time zero, so that every asynchronous reset acts before
-  the first clock edge; the top's gatesim passes 24 of 24 on top-r14.
-- Final-netlist checks on top-r14 after its ECO: the four-state simulation and the
+  the first clock edge; the top's gatesim passes 24 of 24 on top-r17.
+- Final-netlist checks on top-r17 and lane_pair-r15: the four-state simulation and the
   physical checks pass at both levels, the scan shift passes through all 25 chains with
-  SDF delays, and the MBIST simulation with SDF delays passes with its three stuck-bit
-  cases caught.
+  SDF delays at the slow corner, and the MBIST simulation with SDF delays passes with
+  good macros and catches its three stuck-bit cases (runs/netlist_sims.rst).
 - Flat timing of the top with its four partitions passes in every mode at both corners
-  on top-r14 and lane_pair-r13, once it reads the flow's cell Liberty, as the flow and
+  on top-r17 and lane_pair-r15, reading the flow's cell Liberty, as the flow and
   sign-off do (runs/flat_timing.rst).
 - Every survivor of the mutation check is caught by a macro fault run or proved by
   `make mutant-proofs` (runs/mutants.rst), which passes in about 8 minutes. Mutant 26
@@ -138,27 +167,29 @@ Closed:
 
 Open:
 
-- The release run. `make signoff` from a clean checkout at commit ca7553d finished the
-  partition with SIGNOFF PASS and passed its release bars. The top's detailed route in
-  the same run took 3 h 23 min and reached 0 violations, and its route after the antenna
-  repair was still running at 16:00 UTC. The top's ECO, sign-off and the project's own
-  checks on the final netlists had not run. Release 1.0 is not made, and the checklist
-  on a released GDS is not filled.
-- The top's detailed route is too slow for a rebuild within a working day. In every
-  route of the last builds one worker held the run alone for a long time: 30 minutes in
-  top-r14, 72 minutes in an earlier clean run that was cut off, 2 h 10 min in the fifth
-  iteration here, and again in the route after the antenna repair. The violations left
-  at those points lie on Metal4 and Metal5 along the north edges of the two descriptor
-  macros (y 1,722 to 1,735 um), where the macros' north-facing pins escape into the 60 um
-  below the north supply rings beside the pass-through bus. The worker's own tile was not
-  read (runs/release.rst). Fixes to weigh are wider room between the macros and the
-  rings, or the pass-through bus kept off Metal5 over the macros.
+- Release 1.0. No single `make signoff` from a clean checkout has yet passed at both
+  levels. The second release attempt signed off the partition, but its top carried the
+  net split that was later taken out, and it was stopped in detailed routing. The top
+  of top-r17 passes sign-off on the flow of commit 6e6b8ff, built step by step from a
+  trial's routed database. The next clean run at that flow is the release run.
+- The top's route with its antenna loop still takes 2 h 39 min (top-e6). The first route
+  converges in 44 minutes, but the antenna check then finds 69 nets, and each of five
+  repairs is followed by a full route. The route after the first repair again held one
+  worker alone for 41 minutes (a guides tiles worker whose box is as long as one of the
+  strip's long nets). Diodes placed before detailed routing on the nets that the global
+  route reads near the limit would shorten this loop; this is not done.
 - A stricter reading of the kit's antenna deck, in which each metal level counts only
-  the diodes that it already reaches, marks 7 nets into the SRAM input pins of
-  lane_pair-r14 (14 gates inside the macros) at cumulative ratios of 203 to 236 against
-  the deck's 200. Sign-off's antenna check and the kit's deck as issued pass them. No
-  diode was added for them.
-- The placed total is 89,583 cells against the planned 78,000. Hold buffers (2,128 at
+  the diodes that it already reaches, marks 7 nets into the SRAM input pins of the
+  partition (14 gates inside the macros) at cumulative ratios of 203 to 236 against the
+  deck's 200, and on the merged top GDS of top-r17 also 8 gates on 3 of the top's own
+  nets in the strip, near (1,541, 1,808 to 1,820), (1,188, 1,774) and (472, 1,638) um.
+  Sign-off's antenna check and the kit's deck as issued pass them. No diode was added.
+- The top's ECO reads the AXI read data paths (the tracker's status into
+  u_regs.s_axil_rdata) about 1.3 ns worse than sign-off does: -0.84 ns after its second
+  round against +0.46 ns in sign-off on the same path. The ECO session loads all three
+  corners, which is the known cause of such differences on the divided clock
+  (constraints/hstx_top_flow.sdc); it was not traced further.
+- The placed total is 89,763 cells against the planned 78,000. Hold buffers (2,351 at
   the top), ties, spares, diodes and decap make up the difference; the logic is at full
   size.
 - Mutants: the macro fault runs and the proofs are not read by the sign-off command,
@@ -171,6 +202,8 @@ Open:
 - Bench weaknesses: no run fills the buffer in the middle of a packet except the resend
   case, so the beat limit rests on that case and the protocol model; the general
   checker does not judge the 16-cycle close.
+- doc/integration.rst still gives most port and reset figures from top-r13 and top-r14,
+  not from top-r17.
 
 ## Use
 
@@ -182,15 +215,18 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 24 minutes on a clean clone of commit b55dcce, beside
-the release run.
+of the placed netlists. It passed in 24 minutes (1,432 s) on a clean clone of commit
+86e1b91, beside the second release attempt. The commits after it change the top's flow
+only by taking out that commit's two changes, and the run records and this file.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
 full with the flags in SIGNOFF_FLAGS (`--record` for a run that writes runs/signoff.csv),
 and then the project's own checks on the final netlists and databases. `make release`
 then applies the release bars on the same build. The partition's part takes about two
-hours on this machine; the top's is set by its detailed route (see Open).
+hours on this machine. The top's flow to its filled GDS takes about 3 h 30 min, of which
+the route stage with its antenna loop is 2 h 39 min (top-e6) and the ECO and fill
+31 minutes (top-r17), and its sign-off 42 minutes more.
 
 | Target | What it does |
 |---|---|
