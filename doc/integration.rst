@@ -10,10 +10,12 @@ The die is 3,674.16 x 1,837.08 um (6,749,726 um2, run top-r13). The partitions
 stand R0 at x = 34.08 + 911.52 k um and y = 60.48 um, with 39.84 um channels
 between them, and the strip above them holds the top's own logic.
 
-The partition is signed off (SIGNOFF PASS on run lane_pair-r13). The top's
-sign-off of run top-r14 after its two ECO rounds is given in `Open items`_, with
-what remains open. Figures below name the run that made them. Most come from
-top-r13, whose pins and grid top-r14 keeps.
+The partition is signed off from a clean checkout (SIGNOFF PASS on run
+lane_pair-r15, with and without the release bars). The top passes sign-off on
+run top-r17, built step by step, and `Open items`_ gives what remains open.
+Figures below name the run that made them. Timing figures come from top-r17.
+Pin positions and mean clock arrivals come from top-r13 and were not read again
+on top-r17.
 
 Pins
 ====
@@ -115,15 +117,15 @@ sees one from its own clock. Paths between the families run only through these p
 bounded by one fb_clk period (40 ns in shift), with hold judged against the
 flop's own family.
 
-Sign-off of run top-r13 after its ECO gives these port figures. At the slow
-corner port skew is 0.474 ns on lane_clk, 0.490 ns on axil_clk and 0.021 ns on
-fb_clk against the specification's 0.5 ns. Output setup is +1.308 ns (worst
-io_msg_ready) and output hold +0.066 ns at the fast corner (worst
-lane_tx[294]). Clock pin slew is 106 ps against 150 ps at the typical corner,
-an estimate because it rests on the typical library alone. The top's sign-off
-times each partition through its Liberty view, and flat timing across the
-hierarchy has not run on top-r13, so every top slack here is an estimate in the
-specification's sense.
+Sign-off of run top-r17 after its ECO gives these port figures. At the slow
+corner port skew is 0.445 ns on lane_clk, 0.432 ns on axil_clk and 0.014 ns on
+fb_clk against the specification's 0.5 ns. Output setup is +0.763 ns (worst
+io_msg_ready) and output hold +0.146 ns at the fast corner (worst vid_tready).
+Clock pin slew is 106 ps against 150 ps at the typical corner, an estimate
+because it rests on the typical library alone. The top's sign-off times each
+partition through its Liberty view. Flat timing of top-r17 with its four
+partitions of lane_pair-r15 passes in every mode, with +0.143 ns of hold across
+a partition boundary at the fast corner.
 
 Resets
 ======
@@ -131,8 +133,8 @@ Resets
 Every reset is asserted asynchronously and released through its own
 two-register synchroniser in its domain. Assertion needs no clock. A reset pin
 is timed as a plain path of 3.6 ns (20 ns in shift) with no removal check at
-the pin, because the synchronisers retime the release. Sign-off of run top-r13
-after its ECO reads recovery +0.109 ns (slow corner) and removal +0.099 ns
+the pin, because the synchronisers retime the release. Sign-off of run top-r17
+after its ECO reads recovery +0.784 ns (slow corner) and removal +0.356 ns
 (fast corner) inside the block.
 
 At power-up the chip runs lane_clk and fb_clk with every reset low, then:
@@ -218,23 +220,23 @@ chains. Chain c of pair k is bit 4k + c of scan_in_pair and scan_out_pair.
 =======================================  ========  =====  =============
 Chain ends                               Clock     Flops  Run
 =======================================  ========  =====  =============
-scan_in_0, scan_out_0                    axil_clk  77     top-r14
-scan_in_1, scan_out_1                    fb_clk    289    top-r14
-scan_in_2, scan_out_2                    lane_clk  610    top-r14
-scan_in_3, scan_out_3                    lane_clk  610    top-r14
-scan_in_4, scan_out_4                    lane_clk  608    top-r14
-scan_in_pair[4k+c], scan_out_pair[4k+c]  lane_clk  776    lane_pair-r13
+scan_in_0, scan_out_0                    axil_clk  77     top-r17
+scan_in_1, scan_out_1                    fb_clk    289    top-r17
+scan_in_2, scan_out_2                    lane_clk  610    top-r17
+scan_in_3, scan_out_3                    lane_clk  610    top-r17
+scan_in_4, scan_out_4                    lane_clk  608    top-r17
+scan_in_pair[4k+c], scan_out_pair[4k+c]  lane_clk  776    lane_pair-r15
 for c = 0, 1, 2
-scan_in_pair[4k+3], scan_out_pair[4k+3]  lane_clk  774    lane_pair-r13
+scan_in_pair[4k+3], scan_out_pair[4k+3]  lane_clk  774    lane_pair-r15
 =======================================  ========  =====  =============
 
 The longest chain sets a full load at 776 shift cycles, 31.0 us at 40 ns. The
 top's chains are linked again by placement after the first global placement.
 
-Shift sign-off of run top-r14 after its ECO passes setup and hold at every
+Shift sign-off of run top-r17 after its ECO passes setup and hold at every
 corner. The scan shift simulation of the same final netlist with slow-corner SDF
 passes all five top chains and the 16 partition chains through the top, and the
-partition's four chains pass on run lane_pair-r13. No run record covers capture
+partition's four chains pass on run lane_pair-r15. No run record covers capture
 cycles or generated patterns.
 
 MBIST
@@ -266,10 +268,10 @@ A new run needs a new rising edge of mbist_start, and asserting lane_rst_n
 stops a run. All buffer and sequence state restarts after MBIST.
 
 The run takes 2,579 cycles (18.8 us) in bench run test=mbist. On the final
-netlist of run top-r14 after its ECO, with slow-corner SDF, ``make
-mbist-netlist`` passes with good macros (mbist_fail low, each of the 18 macros
-written and read 1,280 times), and the three stuck-bit cases (a partition
-buffer bit and a bit of each descriptor table) raise mbist_fail.
+netlist of run top-r17 after its ECO, with slow-corner SDF, ``make
+mbist-netlist`` passes with good macros (mbist_fail low, 18 of 18 macros
+driven, 2,580 cycles), and the three stuck-bit cases (a partition buffer bit and
+a bit of each descriptor table) raise mbist_fail.
 
 Power
 =====
@@ -302,21 +304,20 @@ partition's own, so the 1.6 % is shared out. Both analyses are static at
 ===========================  =====  =================  =================  ==============
 Level                        Share  VDD                VSS                Run
 ===========================  =====  =================  =================  ==============
-top, taps to partition pins  1.1 %  0.441 % (4.77 mV)  0.382 % (4.13 mV)  top-r13, ECO
-partition, pins to cells     0.5 %  0.025 % (0.27 mV)  0.050 % (0.54 mV)  lane_pair-r13
-sum                          1.6 %  0.466 %            0.432 %            derived
+top, taps to partition pins  1.1 %  0.326 % (3.52 mV)  0.298 % (3.21 mV)  top-r17, ECO
+partition, pins to cells     0.5 %  0.025 % (0.27 mV)  0.050 % (0.54 mV)  lane_pair-r15
+sum                          1.6 %  0.351 %            0.348 %            derived
 ===========================  =====  =================  =================  ==============
 
-The top's worst points are in the middle channel between pairs 1 and 2
-(VDD at x 1,845.84, y 1,232.79 um), the farthest place from both edges.
+In top-r17 the worst VDD point is in the strip at x 1,465.88, y 1,632.51 um and
+the worst VSS point in the middle channel between pairs 1 and 2 at x 1,828.56,
+y 1,123.05 um.
 
 Power is read in func mode at the slow corner over the peak window of bench
-run test=workload (330,226 to 332,830 ns, 2,603 ns). Sign-off of run top-r13
-after its ECO gives 165.8 mW for the whole block (431.6 nJ over the window).
-Each partition counts with the 32.49 mW of its own sign-off (run
-lane_pair-r13), 130.0 mW for the four, and the top's own clock network takes
-14.5 mW. The activity comes from a run without cell delays, so glitch power is
-left out.
+run test=workload (330,226 to 332,830 ns, 2,603 ns). Sign-off of run top-r17
+after its ECO gives 162.6 mW for the whole block. Each partition counts with the
+32.49 mW of its own sign-off (run lane_pair-r15), 130.0 mW for the four. The
+activity comes from a run without cell delays, so glitch power is left out.
 
 Hand-off views
 ==============
@@ -342,33 +343,33 @@ as the chip will read them. The top's views carry every open item below.
 Open items
 ==========
 
-The sign-off command passes the partition (runs lane_pair-r13 and lane_pair-r14)
-and the top (run top-r14 after its second ECO round). These items remain open:
+The sign-off command passes the partition from a clean checkout (run
+lane_pair-r15, also with the release bars) and the top (run top-r17 after its
+second ECO round, built step by step). These items remain open:
 
 ==================  ==========================================================
 Item                Figure
 ==================  ==========================================================
-full rebuild        ``make signoff`` from a clean checkout at commit ca7553d
-                    signed off the partition (lane_pair-r14, also with the
-                    release bars), and the top's part had not finished its
-                    route after the antenna repair
-top route time      the top's detailed route took 3 h 23 min on 12 threads,
-                    most of it one worker alone near the descriptor macros
+full rebuild        no single ``make signoff`` from a clean checkout has yet
+                    passed at both levels; release 1.0 is not made
+top route time      the top's route stage with its antenna loop takes 2 h
+                    39 min (trial top-e6), its first route 44 minutes
 stricter antenna    7 nets into the partition's SRAM pins at cumulative
-reading             ratios of 203 to 236 against 200 (lane_pair-r14), which
-                    the kit's deck as issued and sign-off pass
+reading             ratios of 203 to 236 against 200, and 3 of the top's own
+                    nets in the strip, which the kit's deck as issued and
+                    sign-off pass
 ==================  ==========================================================
 
-Flat timing of the top with its four partitions passes in every mode on top-r14
-and lane_pair-r13, with setup +0.037 ns at the slow corner and hold +0.041 ns at
+Flat timing of the top with its four partitions passes in every mode on top-r17
+and lane_pair-r15, with setup +0.128 ns at the slow corner and hold +0.011 ns at
 the fast corner, when it reads the cell Liberty that the flow and sign-off read
 (revision 0.1.3). On revision 0.1.4 of the kit's library the top's worst setup
-path reads about 0.1 ns worse.
+path read about 0.1 ns worse on top-r14; top-r17 was not timed on 0.1.4.
 
 The top's sign-off times each partition through its Liberty view, so the
 top's slacks above are those of that view. The scan shift through all 25 chains
 and the MBIST simulation with its stuck-bit cases pass on the final netlists of
-top-r14 with slow-corner SDF. The top's DRC in sign-off runs the kit's main deck
-with density, and leaves out the kit's extra rules, which the partition's
-sign-off runs. The block holds 89,583 placed cells (4 x 17,981 + 17,659, runs
-lane_pair-r14 and top-r14) against the planned 78,000.
+top-r17 and lane_pair-r15 with slow-corner SDF. The top's DRC in sign-off runs the
+kit's main deck with density, and leaves out the kit's extra rules, which the
+partition's sign-off runs. The block holds 89,763 placed cells (4 x 17,981 +
+17,839, runs lane_pair-r15 and top-r17) against the planned 78,000.

@@ -202,8 +202,8 @@ Open:
 - Bench weaknesses: no run fills the buffer in the middle of a packet except the resend
   case, so the beat limit rests on that case and the protocol model; the general
   checker does not judge the 16-cycle close.
-- doc/integration.rst still gives most port and reset figures from top-r13 and top-r14,
-  not from top-r17.
+- doc/integration.rst gives pin positions and mean clock arrivals from top-r13; they
+  were not read again on top-r17. Its timing, power and IR figures are from top-r17.
 
 ## Use
 
