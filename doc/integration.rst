@@ -356,8 +356,7 @@ top route time      the top's route stage with its antenna loop takes 2 h
                     39 min (trial top-e6), its first route 44 minutes
 stricter antenna    7 nets into the partition's SRAM pins at cumulative
 reading             ratios of 203 to 236 against 200, and 3 of the top's own
-                    nets in the strip, which the kit's deck as issued and
-                    sign-off pass
+                    nets in the strip, which sign-off's antenna check passes
 ==================  ==========================================================
 
 Flat timing of the top with its four partitions passes in every mode on top-r17

@@ -18,8 +18,8 @@ runs/signoff.csv, and SIGNOFF PASS with the release bars (29 checks). The top's 
 that attempt carried a flow change that made its detailed route much worse, and it was
 stopped. The top figures below come from run top-r17, the routed database of trial
 top-e6 taken through the ECO, fill and sign-off step by step: SIGNOFF PASS with 30
-checks, recorded. top-e6 ran the flow of commit 6e6b8ff on partition views that are
-byte-identical to those of lane_pair-r15. Release 1.0 is therefore not made, and the
+checks, recorded. top-e6 ran the top flow of commit fb6cfff, which commit 6e6b8ff
+restores, on partition views that are byte-identical to those of lane_pair-r15. Release 1.0 is therefore not made, and the
 design is **not signed off as a whole** (see Release 1.0 below).
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
@@ -53,7 +53,7 @@ recorded in [runs/](runs/README.rst), the release attempts in runs/release.rst.
 | Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | top-r17 | met |
 | Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r15 sign-off | met |
 | Static IR drop, top share | 1.1% | 0.33% (VDD), 0.30% (VSS) at the workload's power (162.6 mW with the four partitions), six taps a rail on TopMetal2 | top-r17 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check and the kit's deck; a stricter reading of the deck marks 7 nets in the partition and 3 top nets (see Open) | lane_pair-r15, top-r17 | met by sign-off, see Open |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 nets in the partition and 3 top nets (see Open) | lane_pair-r15, top-r17 | met by sign-off, see Open |
 | Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
 | Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
 | Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r15, top-r17 sign-off | met |
@@ -84,7 +84,7 @@ file was written. The checklist below was read on the candidate's merged, filled
 
 | Item | Requirement | Candidate (top-r17 with lane_pair-r15) | Run |
 |---|---|---|---|
-| Antenna | no violation | 0 by sign-off and by the kit's deck as issued, both levels | top-r17 and lane_pair-r15 sign-off |
+| Antenna | no violation | 0 by sign-off's antenna check at both levels; the stricter deck marks 7 partition nets and 3 top nets | top-r17 and lane_pair-r15 sign-off; the stricter deck on the merged GDS |
 | Fill and density | the kit's density rules | pass on the merged GDS and the partition's GDS | top-r17 and lane_pair-r15 sign-off |
 | Decap share | at least 5% of cell area | 6.00% at each level | `make *-physical` |
 | Spare-cell distance | at most 150 um | 119.6 um (partition), 122.5 um (top) | `make *-physical` |
@@ -183,7 +183,8 @@ Open:
   partition (14 gates inside the macros) at cumulative ratios of 203 to 236 against the
   deck's 200, and on the merged top GDS of top-r17 also 8 gates on 3 of the top's own
   nets in the strip, near (1,541, 1,808 to 1,820), (1,188, 1,774) and (472, 1,638) um.
-  Sign-off's antenna check and the kit's deck as issued pass them. No diode was added.
+  Sign-off's antenna check passes them, and the kit's deck as issued passed the
+  partition's nets (lane_pair-r14). No diode was added.
 - The top's ECO reads the AXI read data paths (the tracker's status into
   u_regs.s_axil_rdata) about 1.3 ns worse than sign-off does: -0.84 ns after its second
   round against +0.46 ns in sign-off on the same path. The ECO session loads all three
