@@ -216,9 +216,8 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 24 minutes (1,432 s) on a clean clone of commit
-86e1b91, beside the second release attempt. The commits after it change the top's flow
-only by taking out that commit's two changes, and the run records and this file.
+of the placed netlists. It passed in 15 minutes (875 s) on a clean clone of commit
+ed3bf15, beside the top's release bars. The commits after it change only documents.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
