@@ -235,3 +235,15 @@ The stricter antenna deck on the merged GDS (31 minutes on 3 threads) marks 108 
 u_pair0, so the deck appears to report the partition cell once, and 8 gates on 3 of the
 top's own nets in the strip, near (1,541, 1,808 to 1,820),
 (1,188, 1,774) and (472, 1,638) um, each on the levels from Metal3 or Metal4 up.
+
+Not run or not judged
+~~~~~~~~~~~~~~~~~~~~~
+
+* top-r17 is not a clean run: its route comes from a trial's build, and its ECO, fill,
+  sign-off and checks were started by hand with the targets and commands that
+  ``make signoff`` uses, not by that target.
+* The kit's antenna deck as issued was not run on the merged top GDS, only the stricter
+  copy above and sign-off's own antenna check.
+* The netlist simulations ran with slow-corner SDF only.
+* The top's route time was read on top-e6 alone. How long the antenna loop takes is set
+  by how many nets the first route leaves over the rule, which was not studied.
