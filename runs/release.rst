@@ -230,6 +230,11 @@ abstract, SPEF at three corners, SDC for every mode, and the netlists (14,599 ce
 194,463 with physical cells). ``make layout-image`` drew runs/hstx_top_merged.png from
 the merged GDS.
 
+The release bars on the same build, ``signoff run signoff/hstx_top.toml -j 12
+--release``, passed as well::
+
+    SIGNOFF PASS hstx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 The stricter antenna deck on the merged GDS (31 minutes on 3 threads) marks 108 items:
 14 gates of the partition, at the same places as in the partition's own GDS and all in
 u_pair0, so the deck appears to report the partition cell once, and 8 gates on 3 of the

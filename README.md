@@ -79,8 +79,9 @@ followed by the release bars on each level, and no run has yet done that for the
 What exists is a release candidate: the partition of lane_pair-r15 from the clean
 checkout, and the top of top-r17, whose flow matches commit 6e6b8ff but whose database
 was built step by step (runs/release.rst). The partition passes the release bars
-(lane_pair-r15). The release bars on the top of top-r17 were still running when this
-file was written. The checklist below was read on the candidate's merged, filled GDS.
+(lane_pair-r15), and so does the top of top-r17 (`signoff run signoff/hstx_top.toml
+--release` on the same build, SIGNOFF PASS with 31 checks). The checklist below was read
+on the candidate's merged, filled GDS.
 
 | Item | Requirement | Candidate (top-r17 with lane_pair-r15) | Run |
 |---|---|---|---|
