@@ -113,3 +113,36 @@ inputs of leaf buffers behind sg13g2_buf_16 drivers, which cannot be sized furth
 Sign-off bounds the clock pins of registers and macros, and those were within 150 ps
 (sign-off's clocks check of lane_pair-r13 passed), so the ECO now reads only pins named
 CLK. No driver was sized in these runs.
+
+AXI read data at the top
+------------------------
+
+The top's ECO read the paths into ``u_regs.s_axil_rdata`` at -0.84 ns after its second
+round in top-r17, while sign-off read +0.457 ns on the same database. The path to
+``u_regs.s_axil_rdata[18]`` was reported from the round-2 database with the round's
+slow parasitics in two sessions of the ECO's own set-up, one with the slow corner
+alone and one with the ECO's three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corners loaded
+     - Capture clock at the register
+     - Slack at the slow corner
+   * - slow
+     - 17.609 ns
+     - +0.457 ns
+   * - slow, fast, typ
+     - 16.339 ns
+     - -0.843 ns
+
+The launch side and the data path are the same in both. On the capture side, with three
+corners loaded, every cell of the lane tree up to the AXI divider gate takes its fast
+corner delay (``lane_clk`` input 0.050 ns against 0.121, the divider gate's GCLK 0.086
+against 0.194), and only the cells after the gate take the slow delay. The capture
+clock is therefore 1.27 ns early, which is the whole difference. It is the same fault
+of the tool as the one that the ECO already avoids for hold towards ``axil_clk`` and
+``s_axil_aclk`` (ECO_HOLD_UNREAD_CLOCKS). The ECO does not yet leave setup towards
+these clocks to a single-corner session either, so each round tries and fails to repair
+the 16 read data endpoints. Its sizing on them does no harm, and sign-off reads them
+with one corner at a time.
