@@ -143,6 +143,8 @@ against 0.194), and only the cells after the gate take the slow delay. The captu
 clock is therefore 1.27 ns early, which is the whole difference. It is the same fault
 of the tool as the one that the ECO already avoids for hold towards ``axil_clk`` and
 ``s_axil_aclk`` (ECO_HOLD_UNREAD_CLOCKS). The ECO does not yet leave setup towards
-these clocks to a single-corner session either, so each round tries and fails to repair
-the 16 read data endpoints. Its sizing on them does no harm, and sign-off reads them
-with one corner at a time.
+these clocks to a single-corner session either. In round 2 of top-r17 the repair found 7
+violating endpoints, all on this divided clock's read data, sized 12 cells and left the
+slack at -0.841 ns (its log), and sign-off, which reads one corner at a time, passed
+them at +0.457 ns. The ECO's setup repair towards the divided clocks is therefore blind,
+and a real setup miss there would be left to sign-off to find.
