@@ -187,10 +187,11 @@ Open:
   Sign-off's antenna check passes them, and the kit's deck as issued passed the
   partition's nets (lane_pair-r14). No diode was added.
 - The top's ECO reads the AXI read data paths (the tracker's status into
-  u_regs.s_axil_rdata) about 1.3 ns worse than sign-off does: -0.84 ns after its second
-  round against +0.46 ns in sign-off on the same path. The ECO session loads all three
-  corners, which is the known cause of such differences on the divided clock
-  (constraints/hstx_top_flow.sdc); it was not traced further.
+  u_regs.s_axil_rdata) 1.3 ns worse than sign-off does: -0.84 ns after its second round
+  of top-r17 against +0.457 ns in sign-off. Traced (runs/eco.rst): with its three corners
+  loaded, the capture clock takes the fast corner's delays up to the AXI divider gate.
+  The ECO's setup repair towards the divided clocks is therefore blind, and only
+  sign-off judges those paths.
 - The placed total is 89,763 cells against the planned 78,000. Hold buffers (2,351 at
   the top), ties, spares, diodes and decap make up the difference; the logic is at full
   size.
