@@ -218,8 +218,8 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 15 minutes (875 s) on a clean clone of commit
-ed3bf15, beside the top's release bars. The commits after it change only documents.
+of the placed netlists. It passed in 16 minutes (959 s) on a clean clone of commit
+0be2966, beside the top's detailed route. The commits after it change only documents.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
