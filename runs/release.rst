@@ -185,8 +185,9 @@ The ECO read setup at -0.99 ns on 55 endpoints before its first round, -0.78 ns 
 it and -0.84 ns on 3 endpoints after the second, all on the AXI read data paths from the
 tracker's status into ``u_regs.s_axil_rdata``. Hold ended at +0.056 ns. Sign-off reads
 the worst of these paths, into ``s_axil_rdata[18]``, at +0.457 ns, so the ECO's view is
-about 1.3 ns pessimistic there. The ECO session loads all three corners, as the flow's
-constraints note for the divided clock; this was not traced further. Sign-off of the
+about 1.3 ns pessimistic there. The ECO session loads all three corners, and a later
+trace on this database (eco.rst, AXI read data at the top) showed the capture clock
+taking the fast corner's delays up to the AXI divider gate. Sign-off of the
 result passed every check::
 
     PASS  lvs          11 of 11 items passed, 1388 s
