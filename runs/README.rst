@@ -390,6 +390,26 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 315,143 with decap
      - `release.rst`
+   * - lane_pair-r16
+     - partition, third release attempt at e1278bc, clean checkout
+     - GDS, ECO in two rounds, sign-off with --record and with --release (SIGNOFF PASS)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r18
+     - top, third release attempt at e1278bc on the views of lane_pair-r16
+     - route stage in 3 h 26 min with 0 antenna nets; ECO under way when recorded
+     - -0.25 at global route
+     - -0.49 at global route
+     - not judged
+     - 0
+     - 0 after the route
+     - n/a
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists

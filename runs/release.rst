@@ -5,9 +5,10 @@ A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, wit
 ``build/`` a link to an empty folder, followed by the release bars (``signoff run ...
 --release``) on each level in the same build. The first attempt, at commit ca7553d, made
 the partition lane_pair-r14 and the top top-r15, and was stopped in the top's detailed
-route. The second, at commits fb6cfff and 86e1b91, made lane_pair-r15 and top-r16, and
-is described at the end. The partition's flow ran at 8 threads, the top's at 12, and the
-partition's sign-off at 6 threads beside the top's flow.
+route. The second, at commits fb6cfff and 86e1b91, made lane_pair-r15 and top-r16. The
+third, at commit e1278bc, made lane_pair-r16 and top-r18. The partition's flow ran at
+8 threads, the top's at 12, and the partition's sign-off at 6 threads beside the top's
+flow.
 
 First attempt
 -------------
@@ -253,3 +254,92 @@ Not run or not judged
 * The netlist simulations ran with slow-corner SDF only.
 * The top's route time was read on top-e6 alone. How long the antenna loop takes is set
   by how many nets the first route leaves over the rule, which was not studied.
+
+Third attempt
+-------------
+
+The third attempt is the release run. ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=12`` was started once in a fresh clone at commit e1278bc, with
+``build/`` a link to an empty folder. Its flow is that of commit 6e6b8ff, since every
+later commit changes only documents. It made lane_pair-r16 and top-r18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - End (UTC)
+   * - partition, synthesis to routed database (detailed route 22 minutes)
+     - 22:52
+     - 23:21
+   * - partition, ECO (two rounds), views at three corners, fill
+     - 23:21
+     - 23:49
+   * - partition, sign-off with --record, 6 threads beside the top's flow
+     - 23:49
+     - 00:23
+   * - top, synthesis to global route
+     - 23:49
+     - 00:01
+   * - top, route stage with its antenna loop
+     - 00:01
+     - 03:27
+   * - top, final report, GDS, ECO (two rounds), fill
+     - 03:27
+     - under way at 04:05
+
+Beside the top, ``signoff run signoff/hstx_lane_pair.toml -j 3 --release`` ran from 00:35
+to 00:58, and ``make handoff-pair`` after it.
+
+Partition
+~~~~~~~~~
+
+lane_pair-r16 repeats lane_pair-r15 exactly: the partition's views are byte-identical to
+those of lane_pair-r14 and lane_pair-r15, and sign-off wrote the same 16 figures::
+
+    SIGNOFF PASS hstx_lane_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS hstx_lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+``make handoff-pair`` wrote the hand-off views and read each back (Yosys links the
+netlist with 15,887 cells, and with 149,544 with physical cells).
+
+Top
+~~~
+
+The top's inputs were byte-identical to those of trial top-e6 (synthesized netlist,
+partition LEF and Liberty at three corners), and its logs match top-e6's up to the tree
+step. There the two part: the legalized wire length after the tree is 1,680,434.4 um
+against 1,680,421.8 um in top-e6, and the hold repair that follows starts from -0.328
+against -0.326 ns. The tree step is therefore not exactly repeatable at 12 threads, and
+top-r18's route differs from top-e6's. Global route ended with no overflow.
+
+The route stage took 3 h 26 min, against 2 h 44 min in top-e6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Iterations' time (min)
+     - Nets over the antenna rules after it
+   * - first
+     - 88, of which one guides tiles worker alone 59
+     - 87
+   * - after the first repair
+     - 44
+     - 17
+   * - after the second
+     - 62
+     - 3
+   * - after the third
+     - 6
+     - 0
+
+As in top-e6, one worker of the first route's sixth iteration ran alone, here for an
+hour, and the three routes after antenna repairs took about two hours more.
+
+The ECO's first round
+resized and buffered for slew and capacitance, routed 328 nets again to 0 violations,
+found 11 nets over the antenna rules and started its antenna repair and route. At
+04:05 one guides tiles worker of that route was again running alone. The top's ECO,
+fill, sign-off, the project's own checks and the release bars had not finished when
+this record was written.

@@ -172,8 +172,14 @@ Open:
   levels. The second release attempt signed off the partition, but its top carried the
   net split that was later taken out, and it was stopped in detailed routing. The top
   of top-r17 passes sign-off on the flow of commit 6e6b8ff, built step by step from a
-  trial's routed database. The next clean run at that flow is the release run.
-- The top's route with its antenna loop still takes 2 h 39 min (top-e6). The first route
+  trial's routed database. A third attempt, `make signoff` from a clean checkout at
+  commit e1278bc (that flow), signed off the partition again (lane_pair-r16, 28 checks
+  recorded and 29 with the release bars, figures equal to lane_pair-r15) and routed the
+  top to zero violations and zero antenna nets in 3 h 26 min (top-r18). Its top ECO,
+  sign-off and the project's own checks had not finished when this was written
+  (runs/release.rst).
+- The top's route with its antenna loop still takes 2 h 39 min (top-e6), and 3 h 26 min
+  in top-r18, where one worker of the first route ran alone for an hour. The first route
   converges in 44 minutes, but the antenna check then finds 69 nets, and each of five
   repairs is followed by a full route. The route after the first repair again held one
   worker alone for 41 minutes (a guides tiles worker whose box is as long as one of the
