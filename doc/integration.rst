@@ -6,7 +6,7 @@ Damghan-HSTX is the eight-lane Camera Link HS device transmitter with a resend
 buffer, built in IHP SG13G2 at 137.5 MHz. The chip places one hard block,
 ``hstx_top``, which contains four copies of the two-lane partition
 ``hstx_lane_pair`` (u_pair0 to u_pair3 from west to east) and 18 SRAM macros.
-The die is 3,674.16 x 1,837.08 um (6,749,726 um2, run top-r13). The partitions
+The die is 3,674.16 x 1,837.08 um (6,749,726 um2, run top-r18). The partitions
 stand R0 at x = 34.08 + 911.52 k um and y = 60.48 um, with 39.84 um channels
 between them, and the strip above them holds the top's own logic.
 
@@ -14,15 +14,15 @@ The partition is signed off from a clean checkout (SIGNOFF PASS on run
 lane_pair-r15, with and without the release bars). The top passes sign-off on
 run top-r17, built step by step, and `Open items`_ gives what remains open.
 Figures below name the run that made them. Timing figures come from top-r17.
-Pin positions and mean clock arrivals come from top-r13 and were not read again
-on top-r17.
+Pin positions come from the routed top of run top-r18 after its ECO, where they
+equal those of top-r17.
 
 Pins
 ====
 
 Every signal pin is a 0.20 x 0.72 um shape on the die edge. North and south
 pins are on Metal4, west and east pins on Metal3 or Metal5. Positions are from
-the routed top of run top-r13 after its ECO, and follow the edges that the
+the routed top of run top-r18 after its ECO, and follow the edges that the
 specification gives in section Pin edges.
 
 =====  ========  ==================================  ==============================
@@ -30,8 +30,8 @@ Edge   Layer     Ports                               Position (um)
 =====  ========  ==================================  ==============================
 north  Metal4    vid_tdata[64k+63:64k],              x 393.12 to 609.12,
                  vid_tkeep[8k+7:8k], above pair k    1,304.16 to 1,521.12,
-                                                     2,229.60 to 2,432.16,
-                                                     3,127.20 to 3,296.16
+                                                     2,216.16 to 2,420.64,
+                                                     3,127.20 to 3,317.28
 north  Metal4    lane_clk, vid_tuser, vid_tlast,     x 1,687.20 to 1,986.72
                  vid_tvalid, vid_tready, io_msg_*    (lane_clk at 1,984.80)
 south  Metal4    lane_tx[80k+79:80k], below pair k   x 322.08 to 666.72,
@@ -51,13 +51,13 @@ No west or east pin lies beside a partition. Most west pins are on Metal3, and
 Metal5 carries the own chain ends, 7 of the 16 scan_out_pair bits, fb_rst_n
 and five fb_in bits.
 
-The top routes signals on Metal2 to TopMetal2. After the ECO of run top-r13 it
-has 6,171 um of signal wire on TopMetal1 and 257 um on TopMetal2, and its grid
+The top routes signals on Metal2 to TopMetal2. After the ECO of run top-r18 it
+has 1,677 um of signal wire on TopMetal1 and none on TopMetal2, and its grid
 uses TopMetal1 and TopMetal2 across the die. The abstract is written with its
 occupied layers bloated, so the chip sees every routing layer blocked over the
 block.
 
-In the DEF of run top-r13 the VDD and VSS pins are the ends of the TopMetal1
+In run top-r18 the VDD and VSS pins are the ends of the TopMetal1
 supply columns at the north and south edges, 4 um wide, 242 shapes a net. The
 TopMetal2 rails that sign-off feeds are special wiring, not pins (see
 `Power`_).
