@@ -298,6 +298,31 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# HOLD LEFT BY THE REPAIR
+# repair_timing -hold can give up on an endpoint (RSZ-0064). In run top-r18 it left
+# u_host.entry_seq[0][8]/D at -0.005 ns with 6.3 ns of setup slack, and sign-off failed
+# hold there by 6 ps. A delay cell at such an endpoint's pin mends it. The endpoints are
+# listed first, since the timing paths are stale once a cell is inserted.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  lappend hold_pins [list [get_full_name [$path_end pin]] [$path_end slack]]
+}
+set hold_cells 0
+foreach item $hold_pins {
+  lassign $item name slack
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup < 1.0} {
+    puts "ECO: hold [format %.3f $slack] ns at $name left, setup slack only [format %.3f $setup] ns"
+    continue
+  }
+  puts "ECO: hold [format %.3f $slack] ns at $name gets a delay cell"
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name eco_hold_$::env(ECO_ROUND)_$hold_cells \
+    -net_name eco_hold_net_$::env(ECO_ROUND)_$hold_cells
+  incr hold_cells
+}
+
 # DECAP
 # New cells raise the cell area, so decap is topped up to its share in free sites
 # before legalization, which then places the new cells around it.
