@@ -10,12 +10,14 @@ The die is 3,674.16 x 1,837.08 um (6,749,726 um2, run top-r18). The partitions
 stand R0 at x = 34.08 + 911.52 k um and y = 60.48 um, with 39.84 um channels
 between them, and the strip above them holds the top's own logic.
 
-The partition is signed off from a clean checkout (SIGNOFF PASS on run
-lane_pair-r15, with and without the release bars). The top passes sign-off on
-run top-r17, built step by step, and `Open items`_ gives what remains open.
-Figures below name the run that made them. Timing figures come from top-r17.
-Pin positions come from the routed top of run top-r18 after its ECO, where they
-equal those of top-r17.
+The partition is signed off from a clean checkout (SIGNOFF PASS on runs
+lane_pair-r15 and lane_pair-r16, with and without the release bars). The top
+passes sign-off on run top-r17, built step by step. In the release run, top-r18,
+it failed hold by 6 ps at one register inside u_host and passed every other check,
+and `Open items`_ gives what remains open. Figures below name the run that made
+them. Timing figures come from top-r17.
+Pin positions and mean clock arrivals come from the routed top of run top-r18
+after its ECO, the release run, whose pins equal those of top-r17.
 
 Pins
 ====
@@ -72,14 +74,14 @@ Clocks and timing budgets
 Clock        Source                              Period   Setup        Mean arrival (ns)
                                                  (ns)     uncertainty  slow / typ / fast
 ===========  ==================================  =======  ===========  ====================
-lane_clk     input port, north                   7.272    0.218        2.79 / 1.80 / 1.25
-axil_clk     divider gate u_axil_gate            14.544   0.436        3.57 / 2.29 / 1.57
+lane_clk     input port, north                   7.272    0.218        2.72 / 1.75 / 1.22
+axil_clk     divider gate u_axil_gate            14.544   0.436        3.11 / 1.99 / 1.36
              (sg13g2_slgcp_1), -edges {1 2 5}
 s_axil_aclk  output port, buffered axil_clk      14.544   0.436        n/a
-fb_clk       input port, west, asynchronous      10.0     0.300        0.615 / 0.388 / 0.261
+fb_clk       input port, west, asynchronous      10.0     0.300        0.588 / 0.372 / 0.252
 ===========  ==================================  =======  ===========  ====================
 
-The mean arrivals are from sign-off of run top-r13 after its ECO. Hold
+The mean arrivals are those of the port registers in sign-off of run top-r18. Hold
 uncertainty is 50 ps on every clock, and delays take a 5 % derate early and
 late. s_axil_aclk must clock the chip's AXI4-Lite master, and it is high for
 only 3.636 ns of its period. In shift every clock runs at 40 ns (25 MHz) with
@@ -352,8 +354,11 @@ Item                Figure
 ==================  ==========================================================
 full rebuild        no single ``make signoff`` from a clean checkout has yet
                     passed at both levels; release 1.0 is not made
+top hold            -0.006 ns at u_host.entry_seq[0][8] in the release run
+                    top-r18; the ECO's delay cell step closes it on that
+                    database (+0.027 ns), not yet in a clean run
 top route time      the top's route stage with its antenna loop takes 2 h
-                    39 min (trial top-e6), its first route 44 minutes
+                    39 min (trial top-e6) to 3 h 26 min (top-r18)
 stricter antenna    7 nets into the partition's SRAM pins at cumulative
 reading             ratios of 203 to 236 against 200, and 3 of the top's own
                     nets in the strip, which sign-off's antenna check passes
@@ -370,5 +375,5 @@ top's slacks above are those of that view. The scan shift through all 25 chains
 and the MBIST simulation with its stuck-bit cases pass on the final netlists of
 top-r17 and lane_pair-r15 with slow-corner SDF. The top's DRC in sign-off runs the
 kit's main deck with density, and leaves out the kit's extra rules, which the
-partition's sign-off runs. The block holds 89,763 placed cells (4 x 17,981 +
-17,839, runs lane_pair-r15 and top-r17) against the planned 78,000.
+partition's sign-off runs. The block holds 89,778 placed cells (4 x 17,981 +
+17,854, runs lane_pair-r16 and top-r18) against the planned 78,000.

@@ -402,12 +402,23 @@ and hold is not judged before the clock tree.
      - `release.rst`
    * - top-r18
      - top, third release attempt at e1278bc on the views of lane_pair-r16
-     - route stage in 3 h 26 min with 0 antenna nets; ECO under way when recorded
-     - -0.25 at global route
-     - -0.49 at global route
-     - not judged
+     - GDS, ECO in two rounds, fill, sign-off with --record (SIGNOFF FAIL: slack) and with
+       --release (SIGNOFF FAIL: slack)
+     - +0.154 (sign-off); -0.25 at global route
      - 0
-     - 0 after the route
+     - -0.006 (sign-off, one endpoint, u_host.entry_seq[0][8])
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 315,464 with decap
+     - `release.rst`
+   * - top-e8
+     - top, one more ECO round on top-r18's database with the delay cell step (f939db9)
+     - ECO round, final report, sign-off's timing check alone (passed)
+     - +0.179 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - n/a
+     - 0 (router), 0 antenna nets
      - n/a
      - `release.rst`
    * - netlist-checks

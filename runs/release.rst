@@ -259,7 +259,7 @@ Third attempt
 -------------
 
 The third attempt is the release run. ``make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_CORES=12`` was started once in a fresh clone at commit e1278bc, with
+SIGNOFF_CORES=12`` ran once, uninterrupted, in a fresh clone at commit e1278bc, with
 ``build/`` a link to an empty folder. Its flow is that of commit 6e6b8ff, since every
 later commit changes only documents. It made lane_pair-r16 and top-r18.
 
@@ -286,7 +286,16 @@ later commit changes only documents. It made lane_pair-r16 and top-r18.
      - 03:27
    * - top, final report, GDS, ECO (two rounds), fill
      - 03:27
-     - under way at 04:05
+     - 04:46
+   * - top, sign-off with --record, 12 threads
+     - 04:46
+     - 05:29
+   * - top, release bars (``signoff run signoff/hstx_top.toml -j 4 --release``) beside it
+     - 04:46
+     - 05:30
+   * - the project's own checks
+     - 05:29
+     - {checks_end}
 
 Beside the top, ``signoff run signoff/hstx_lane_pair.toml -j 3 --release`` ran from 00:35
 to 00:58, and ``make handoff-pair`` after it.
@@ -337,9 +346,45 @@ The route stage took 3 h 26 min, against 2 h 44 min in top-e6:
 As in top-e6, one worker of the first route's sixth iteration ran alone, here for an
 hour, and the three routes after antenna repairs took about two hours more.
 
-The ECO's first round
-resized and buffered for slew and capacitance, routed 328 nets again to 0 violations,
-found 11 nets over the antenna rules and started its antenna repair and route. At
-04:05 one guides tiles worker of that route was again running alone. The top's ECO,
-fill, sign-off, the project's own checks and the release bars had not finished when
-this record was written.
+The ECO's first round resized and buffered for slew and capacitance, routed 328 nets
+again and then needed three antenna repairs (11, 2 and 1 nets), in one of whose routes a
+guides tiles worker again ran alone. The second round took out the two rebuffer chains,
+routed 58 nets again and repaired one antenna net. Its hold repair found
+``u_host.entry_seq[0][8]/D`` at -0.005 ns and gave up (RSZ-0064) with no cell
+inserted, and the round ended at -0.01 ns there. Sign-off of the result::
+
+    FAIL  slack        51 of 60 items passed, 173 s
+        fail hold/func/slow_1p08V_125C: -0.00607 ns (at least 0), u_host.in_seq[8]$_DFF_P_/Q to u_host.entry_seq[0][8]$_DFFE_PP_/D; 1 of 5107 endpoints miss, by 0.00607 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.001256 ns (at least 0), u_host.in_seq[8]$_DFF_P_/Q to u_host.entry_seq[0][8]$_DFFE_PP_/D; 1 of 5107 endpoints miss, by 0.001256 ns in all
+    ...
+    PASS  drc          3 of 3 items passed, 2617 s
+    SIGNOFF FAIL hstx_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF FAIL hstx_top (not signed off): 30 passed; failed: slack; not applicable: frozen, rebuilt, faults
+
+The last line is the release bars on the same build. Every check but ``slack`` passed
+in both, LVS and DRC of the merged, filled GDS among them. The figures that sign-off
+recorded differ from top-r17's by little: setup +0.154 ns (``table_data[56]`` to
+``u_mbist.table_miss[1]``), port skew 0.439, 0.431 and 0.018 ns, clock pin slew 102 ps,
+IR drop 0.33% (VDD) and 0.29% (VSS), power 162.6 mW, cell area 315,464 um2, and 17,854
+placed cells without fillers.
+
+The same endpoint misses in all three modes at the slow, typical and fast corners. The
+path is a register to register move inside ``u_host`` with 15 ps of wire, whose capture
+register sits behind a clock gate 0.93 ns later in the tree than the launch register,
+and its setup slack is 6.3 ns. In a session of its own on the round-2 database, the
+ECO's hold repair again left it (-0.005 ns before, -0.039 ns as the repair left its
+estimate) while one sg13g2_dlygate4sd1_1 inserted at the endpoint's pin gave +0.122 ns
+there and +0.06 ns as the worst hold.
+
+Commit f939db9 adds that step to the ECO: after the hold repair, every endpoint still
+under zero with more than 1 ns of setup slack gets a delay cell at its pin. Trial
+top-e8 ran one more ECO round with it on top-r18's round-2 database (4 threads, 8
+minutes): one delay cell, 11 nets routed again to 0 violations, no antenna net, worst
+hold +0.06 ns in the ECO's view. Sign-off's timing check on the result
+(``signoff run ... --only slack``) then passed::
+
+    PASS  slack        60 of 60 items passed, 126 s
+
+with setup +0.179 ns (func and mbist, slow corner) and hold +0.058 ns at the slow and
++0.027 ns at the fast corner. No other check ran on top-e8, and no clean run has used
+the change yet.

@@ -11,16 +11,17 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Merged and filled top layout](runs/hstx_top_merged.png)
 
-Both levels have passed the sign-off command, but not yet in one clean run. The
-partition passed in the second release attempt, a `make signoff` from a clean checkout
-(run lane_pair-r15, commit 86e1b91): SIGNOFF PASS with 28 checks, recorded in
-runs/signoff.csv, and SIGNOFF PASS with the release bars (29 checks). The top's part of
-that attempt carried a flow change that made its detailed route much worse, and it was
-stopped. The top figures below come from run top-r17, the routed database of trial
-top-e6 taken through the ECO, fill and sign-off step by step: SIGNOFF PASS with 30
-checks, recorded. top-e6 ran the top flow of commit fb6cfff, which commit 6e6b8ff
-restores, on partition views that are byte-identical to those of lane_pair-r15. Release 1.0 is therefore not made, and the
-design is **not signed off as a whole** (see Release 1.0 below).
+The release run, `make signoff` from a clean checkout at commit e1278bc (runs
+lane_pair-r16 and top-r18), signed off the partition (SIGNOFF PASS with 28 checks,
+recorded, and with the release bars, 29) and missed at the top by one hold endpoint:
+sign-off failed `slack` with -0.006 ns from u_host.in_seq[8] to u_host.entry_seq[0][8],
+where the ECO's hold repair had stopped without a cell (RSZ-0064). Every other check of
+the top passed. Commit f939db9 makes the ECO put a delay cell at such an endpoint; one
+more ECO round with it on top-r18's database (trial top-e8) passes sign-off's timing
+check in every mode and corner (hold +0.027 ns), but no clean run has used it yet. An
+earlier top, top-r17, built step by step on the same flow, passed sign-off with 30
+checks and the release bars with 31. Release 1.0 is therefore not made, and the design
+is **not signed off as a whole** (see Release 1.0 below).
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
@@ -32,56 +33,55 @@ mismatch for each descriptor table in the MBIST controller (top setup, review ro
 
 ## Targets
 
-Partition figures come from the sign-off command's run on lane_pair-r15 and top figures
-from its run on top-r17, both recorded in runs/signoff.csv. Flat timing, the final-netlist
-simulations and the physical checks ran on top-r17 with lane_pair-r15. Runs are
+Sign-off figures come from the release run at commit e1278bc (lane_pair-r16, which
+repeats lane_pair-r15's figures, and top-r18), recorded in runs/signoff.csv. Flat
+timing, the final-netlist simulations and the physical checks are those of top-r17 with
+lane_pair-r15 where a row says so. Runs are
 recorded in [runs/](runs/README.rst), the release attempts in runs/release.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Video accepted without resends | at least 15 of 16 cycles (93.75%) | 94.03% on the worst line length, acknowledgments at the specified 388 cycles | bench test=workload | met |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r15 sign-off | met |
-| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r15 sign-off | met |
-| Setup, slow corner, top | as above | +0.128 ns (func, mbist) | top-r17 sign-off | met |
-| Hold, top | as above | +0.020 ns at the fast corner | top-r17 sign-off | met |
-| Slew, capacitance, fanout | the cells' limits | met at both levels, every mode and corner | lane_pair-r15, top-r17 sign-off | met |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r16 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r16 sign-off | met |
+| Setup, slow corner, top | as above | +0.154 ns (func, mbist) | top-r18 sign-off | met |
+| Hold, top | as above | -0.006 ns at the slow corner and -0.001 ns at the fast corner, one endpoint (u_host.entry_seq[0][8]); +0.027 ns at the fast corner after the ECO's delay cell step (trial top-e8, timing check only); +0.020 ns in top-r17 | top-r18 sign-off | not met in the release run |
+| Slew, capacitance, fanout | the cells' limits | met at both levels, every mode and corner | lane_pair-r16, top-r18 sign-off | met |
 | Flat timing across the hierarchy | every mode, slow and fast | setup +0.128 ns (func, mbist) and +9.59 ns (shift) at the slow corner, hold +0.011 ns at the fast corner, +0.143 ns across a partition boundary | `make flat-timing` on top-r17 and lane_pair-r15 | met |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 106 ps, skew 0.445 ns (lane_clk), 0.432 ns (axil_clk), 0.014 ns (fb_clk) | lane_pair-r15, top-r17 sign-off | met |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,700 um2 | top-r17 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 102 ps, skew 0.439 ns (lane_clk), 0.431 ns (axil_clk), 0.018 ns (fb_clk) | lane_pair-r16, top-r18 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r18 sign-off | met |
 | Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r15, `make lane_pair-physical` | met |
 | Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | top-r17 | met |
-| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r15 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.30% (VSS) at the workload's power (162.6 mW with the four partitions), six taps a rail on TopMetal2 | top-r17 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 nets in the partition and 3 top nets (see Open) | lane_pair-r15, top-r17 | met by sign-off, see Open |
+| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r16 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.29% (VSS) at the workload's power (162.6 mW with the four partitions), six taps a rail on TopMetal2 | top-r18 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 nets in the partition and 3 top nets in top-r17 (see Open) | lane_pair-r16, top-r18 sign-off | met by sign-off, see Open |
 | Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
 | Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r15, top-r17 sign-off | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r15, top-r17 sign-off | met |
-| Size | about 78,000 placed cells, 18 SRAMs | 89,763 placed cells and 18 SRAMs (see below) | lane_pair-r15, top-r17 | reported |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r16, top-r18 sign-off | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r16, top-r18 sign-off | met |
+| Size | about 78,000 placed cells, 18 SRAMs | 89,778 placed cells and 18 SRAMs (see below) | lane_pair-r16, top-r18 | reported |
 
 Cell counts, standard cells without fillers:
 
 | Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
 |---|---|---|---|
 | hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,981 | 1,496, 447, 195, 450, 1,903, 3,699 |
-| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,839 | 702, 2,351, 1,661, 950, 1,585, 1,483 |
+| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,854 | 702, 2,361, 1,664, 950, 1,586, 1,483 |
 
 Synthesized counts are from sign-off's size check, placed counts from the routed
-databases read with odb (lane_pair-r15, top-r17). Ties are counted among the placed cells
+databases read with odb (lane_pair-r16, top-r18). Ties are counted among the placed cells
 because every flop of the kit has a reset pin and a flop without a reset takes a tie
-cell. The placed total is 4 x 17,981 + 17,839.
+cell. The placed total is 4 x 17,981 + 17,854.
 
 ## Release 1.0
 
 Release 1.0 is not made. A release is `make signoff` from a clean checkout at one commit,
-followed by the release bars on each level, and no run has yet done that for the top.
-What exists is a release candidate: the partition of lane_pair-r15 from the clean
-checkout, and the top of top-r17, whose flow matches commit 6e6b8ff but whose database
-was built step by step (runs/release.rst). The partition passes the release bars
-(lane_pair-r15), and so does the top of top-r17 (`signoff run signoff/hstx_top.toml
---release` on the same build, SIGNOFF PASS with 31 checks). The checklist below was read
-on the candidate's merged, filled GDS.
+followed by the release bars on each level. The third attempt (commit e1278bc) is that
+run, and its top failed sign-off on one hold endpoint by 6 ps (see above and
+runs/release.rst). Its partition passes with and without the release bars. The
+checklist below was read on the merged, filled GDS of top-r17 with lane_pair-r15, the
+candidate that passes sign-off at both levels but whose top was built step by step.
 
 | Item | Requirement | Candidate (top-r17 with lane_pair-r15) | Run |
 |---|---|---|---|
@@ -169,15 +169,12 @@ Closed:
 Open:
 
 - Release 1.0. No single `make signoff` from a clean checkout has yet passed at both
-  levels. The second release attempt signed off the partition, but its top carried the
-  net split that was later taken out, and it was stopped in detailed routing. The top
-  of top-r17 passes sign-off on the flow of commit 6e6b8ff, built step by step from a
-  trial's routed database. A third attempt, `make signoff` from a clean checkout at
-  commit e1278bc (that flow), signed off the partition again (lane_pair-r16, 28 checks
-  recorded and 29 with the release bars, figures equal to lane_pair-r15) and routed the
-  top to zero violations and zero antenna nets in 3 h 26 min (top-r18). Its top ECO,
-  sign-off and the project's own checks had not finished when this was written
-  (runs/release.rst).
+  levels. The third attempt (commit e1278bc) signed off the partition again
+  (lane_pair-r16, figures equal to lane_pair-r15) and routed the top to zero violations
+  and zero antenna nets, but sign-off of its top (top-r18) failed hold by 6 ps at
+  u_host.entry_seq[0][8] in every mode and corner (signoff/pending). The ECO's fix
+  (commit f939db9) passed sign-off's timing check on that database as trial top-e8 and
+  waits for the next clean run, which takes about 6 h 40 min on this machine.
 - The top's route with its antenna loop still takes 2 h 39 min (top-e6), and 3 h 26 min
   in top-r18, where one worker of the first route ran alone for an hour. The first route
   converges in 44 minutes, but the antenna check then finds 69 nets, and each of five
@@ -198,7 +195,7 @@ Open:
   loaded, the capture clock takes the fast corner's delays up to the AXI divider gate.
   The ECO's setup repair towards the divided clocks is therefore blind, and only
   sign-off judges those paths.
-- The placed total is 89,763 cells against the planned 78,000. Hold buffers (2,351 at
+- The placed total is 89,778 cells (top-r18) against the planned 78,000. Hold buffers (2,361 at
   the top), ties, spares, diodes and decap make up the difference; the logic is at full
   size.
 - Mutants: the macro fault runs and the proofs are not read by the sign-off command,
