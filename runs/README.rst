@@ -446,7 +446,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r17 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r18 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

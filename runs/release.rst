@@ -388,3 +388,11 @@ hold +0.06 ns in the ECO's view. Sign-off's timing check on the result
 with setup +0.179 ns (func and mbist, slow corner) and hold +0.058 ns at the slow and
 +0.027 ns at the fast corner. No other check ran on top-e8, and no clean run has used
 the change yet.
+
+``make layout-image`` on this build drew runs/hstx_top_merged.png from top-r18's
+merged, filled GDS.
+
+``make handoff-top`` on this build wrote the top's views and read each back: the LEF
+with 1,113 signal pins, Liberty at three corners with 1,115 pins matching the abstract,
+SPEF at three corners, SDC for every mode, and the netlists (14,610 cells, and 194,389
+with physical cells). These views carry the hold miss above.
