@@ -113,9 +113,16 @@ Closed:
   buffer that closes the packet under way. Design, bench, coverage and mutants pass at
   both levels in CI; hstx_axil_regs is back in the mutation draw.
 - The partition from a clean checkout to a signed-off, filled GDS in `make signoff`,
-  twice: at commit ca7553d (lane_pair-r14) and in the second release attempt
-  (lane_pair-r15, commit 86e1b91), each with SIGNOFF PASS (28 checks, recorded) and
-  SIGNOFF PASS with the release bars (29 checks). The two give the same figures.
+  three times: at commit ca7553d (lane_pair-r14), in the second release attempt
+  (lane_pair-r15, commit 86e1b91) and in the release run at commit e1278bc
+  (lane_pair-r16), each with SIGNOFF PASS (28 checks, recorded) and SIGNOFF PASS with
+  the release bars (29 checks). The three give the same figures.
+- The top from a clean checkout in the same run (top-r18): routed to zero violations and
+  zero antenna nets, and passing every sign-off check except one hold endpoint (see
+  Open). The ECO's hold repair now ends with a delay cell at any endpoint that it leaves
+  (commit f939db9), judged on top-r18's database (runs/release.rst).
+- The ECO's reading of the AXI read data paths, 1.3 ns worse than sign-off's, is traced
+  to the divided clock's latency with three corners loaded (runs/eco.rst).
 - The top from RTL to a signed-off, merged and filled GDS: SIGNOFF PASS (top-r17 after
   its two ECO rounds, 30 checks, recorded in runs/signoff.csv), built step by step.
 - The top's detailed route now converges in 44 minutes instead of 3 h 23 min. Rows are
@@ -189,11 +196,8 @@ Open:
   nets in the strip, near (1,541, 1,808 to 1,820), (1,188, 1,774) and (472, 1,638) um.
   Sign-off's antenna check passes them, and the kit's deck as issued passed the
   partition's nets (lane_pair-r14). No diode was added.
-- The top's ECO reads the AXI read data paths (the tracker's status into
-  u_regs.s_axil_rdata) 1.3 ns worse than sign-off does: -0.84 ns after its second round
-  of top-r17 against +0.457 ns in sign-off. Traced (runs/eco.rst): with its three corners
-  loaded, the capture clock takes the fast corner's delays up to the AXI divider gate.
-  The ECO's setup repair towards the divided clocks is therefore blind, and only
+- The top's ECO cannot judge setup towards the divided AXI clocks, since with its
+  three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
 - The placed total is 89,778 cells (top-r18) against the planned 78,000. Hold buffers (2,361 at
   the top), ties, spares, diodes and decap make up the difference; the logic is at full
@@ -228,10 +232,11 @@ of the placed netlists. It passed in 16 minutes (959 s) on a clean clone of comm
 the views of the partition after its ECO), runs the sign-off command on each level in
 full with the flags in SIGNOFF_FLAGS (`--record` for a run that writes runs/signoff.csv),
 and then the project's own checks on the final netlists and databases. `make release`
-then applies the release bars on the same build. The partition's part takes about two
-hours on this machine. The top's flow to its filled GDS takes about 3 h 30 min, of which
-the route stage with its antenna loop is 2 h 39 min (top-e6) and the ECO and fill
-31 minutes (top-r17), and its sign-off 42 minutes more.
+then applies the release bars on the same build. In the release run (commit e1278bc)
+the partition took 57 minutes to its views and its sign-off 34 minutes more beside the
+top. The top took 12 minutes to global route, 3 h 26 min in the route stage with its
+antenna loop, 1 h 19 min for the final report, ECO and fill, and 43 minutes for its
+sign-off, and the own checks followed, over seven hours in all.
 
 | Target | What it does |
 |---|---|
