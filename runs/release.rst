@@ -295,7 +295,7 @@ later commit changes only documents. It made lane_pair-r16 and top-r18.
      - 05:30
    * - the project's own checks
      - 05:29
-     - {checks_end}
+     - 06:05
 
 Beside the top, ``signoff run signoff/hstx_lane_pair.toml -j 3 --release`` ran from 00:35
 to 00:58, and ``make handoff-pair`` after it.
@@ -396,3 +396,16 @@ merged, filled GDS.
 with 1,113 signal pins, Liberty at three corners with 1,115 pins matching the abstract,
 SPEF at three corners, SDC for every mode, and the netlists (14,610 cells, and 194,389
 with physical cells). These views carry the hold miss above.
+
+The project's own checks then ran in ``make signoff`` on lane_pair-r16 and top-r18. The
+four-state simulation, the scan shift through all 25 chains and the MBIST simulation,
+both with slow-corner SDF, and the physical checks of both levels passed (decap 6.00% at
+each level, spare distance 119.6 and 122.5 um, channels 39.84 um). Flat timing failed in
+3 of its 6 sessions, the fast corner of each mode, on the same endpoint::
+
+    flat_timing: slack check=hold wns=-0.0013 tns=-0.0013 violators=1
+    flat_timing: FAIL (3 of 6 sessions)
+
+Its setup was +0.154 ns, and hold across the partition boundaries +0.155 ns. The target
+therefore failed, and ``make signoff`` ended with an error. The hand-off views and the
+layout picture above were made after it on the same build.

@@ -33,10 +33,11 @@ mismatch for each descriptor table in the MBIST controller (top setup, review ro
 
 ## Targets
 
-Sign-off figures come from the release run at commit e1278bc (lane_pair-r16, which
-repeats lane_pair-r15's figures, and top-r18), recorded in runs/signoff.csv. Flat
-timing, the final-netlist simulations and the physical checks are those of top-r17 with
-lane_pair-r15 where a row says so. Runs are
+Figures come from the release run at commit e1278bc (lane_pair-r16, which repeats
+lane_pair-r15's figures, and top-r18): the sign-off command's, recorded in
+runs/signoff.csv, and the project's own checks in the same `make signoff`. In that run
+the four-state simulation, scan shift through all 25 chains and MBIST with SDF delays
+passed on the final netlists of both levels. Runs are
 recorded in [runs/](runs/README.rst), the release attempts in runs/release.rst.
 
 | Target | Specification | Measured | Run | State |
@@ -48,16 +49,16 @@ recorded in [runs/](runs/README.rst), the release attempts in runs/release.rst.
 | Setup, slow corner, top | as above | +0.154 ns (func, mbist) | top-r18 sign-off | met |
 | Hold, top | as above | -0.006 ns at the slow corner and -0.001 ns at the fast corner, one endpoint (u_host.entry_seq[0][8]); +0.027 ns at the fast corner after the ECO's delay cell step (trial top-e8, timing check only); +0.020 ns in top-r17 | top-r18 sign-off | not met in the release run |
 | Slew, capacitance, fanout | the cells' limits | met at both levels, every mode and corner | lane_pair-r16, top-r18 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | setup +0.128 ns (func, mbist) and +9.59 ns (shift) at the slow corner, hold +0.011 ns at the fast corner, +0.143 ns across a partition boundary | `make flat-timing` on top-r17 and lane_pair-r15 | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.154 ns (func, mbist) at the slow corner, hold -0.001 ns at the fast corner on the one endpoint that sign-off fails, +0.155 ns across a partition boundary; top-r17 passed (hold +0.011 ns) | `make flat-timing` on top-r18 and lane_pair-r16 | not met in the release run |
 | Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 102 ps, skew 0.439 ns (lane_clk), 0.431 ns (axil_clk), 0.018 ns (fb_clk) | lane_pair-r16, top-r18 sign-off | met |
 | Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r18 sign-off | met |
 | Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r15, `make lane_pair-physical` | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | top-r17 | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r18 | met |
 | Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r16 sign-off | met |
 | Static IR drop, top share | 1.1% | 0.33% (VDD), 0.29% (VSS) at the workload's power (162.6 mW with the four partitions), six taps a rail on TopMetal2 | top-r18 sign-off | met |
 | Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 nets in the partition and 3 top nets in top-r17 (see Open) | lane_pair-r16, top-r18 sign-off | met by sign-off, see Open |
-| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r15 and top-r17 | met |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r16 and top-r18 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r16 and top-r18 | met |
 | Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r16, top-r18 sign-off | met |
 | DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r16, top-r18 sign-off | met |
 | Size | about 78,000 placed cells, 18 SRAMs | 89,778 placed cells and 18 SRAMs (see below) | lane_pair-r16, top-r18 | reported |
@@ -225,8 +226,8 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 16 minutes (959 s) on a clean clone of commit
-0be2966, beside the top's detailed route. The commits after it change only documents.
+of the placed netlists. It passed in 18 minutes (1,092 s) on a clean clone of commit
+4e54465, beside the release run's own checks. The commits after it change only documents.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
