@@ -180,7 +180,8 @@ Open:
   levels. The third attempt (commit e1278bc) signed off the partition again
   (lane_pair-r16, figures equal to lane_pair-r15) and routed the top to zero violations
   and zero antenna nets, but sign-off of its top (top-r18) failed hold by 6 ps at
-  u_host.entry_seq[0][8] in every mode and corner (signoff/pending). The ECO's fix
+  u_host.entry_seq[0][8] in every mode and corner, and flat timing failed on the same
+  endpoint by 1 ps at the fast corner (both in signoff/pending). The ECO's fix
   (commit f939db9) passed sign-off's timing check on that database as trial top-e8 and
   waits for the next clean run, which takes about 6 h 40 min on this machine.
 - The top's route with its antenna loop still takes 2 h 39 min (top-e6), and 3 h 26 min
