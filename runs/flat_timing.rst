@@ -83,3 +83,21 @@ On top-r17 and lane_pair-r15
 The partitions' port registers are clocked 0.23 ns after the top's at the slow corner on
 average, from -0.07 ns (u_pair3) to +0.53 ns (u_pair1). The worst boundary hold is
 +0.143 ns at the fast corner, into u_pair1.
+
+On top-r18 and lane_pair-r16
+----------------------------
+
+The release run's ``make flat-timing`` failed at the fast corner of every mode on the
+endpoint that sign-off fails, u_host.in_seq[8] to u_host.entry_seq[0][8]::
+
+    mode   corner check    WNS (ns)     TNS (ns)   boundary  seconds  result
+    func   slow  setup      0.1540       0.0000     0.3798       63  PASS
+    func   fast  hold      -0.0013      -0.0013     0.1545       69  FAIL (negative slack)
+    shift  slow  setup      9.3934       0.0000     9.3934       63  PASS
+    shift  fast  hold      -0.0013      -0.0013     0.1545       64  FAIL (negative slack)
+    mbist  slow  setup      0.1540       0.0000     0.3798       62  PASS
+    mbist  fast  hold      -0.0013      -0.0013     0.1545       65  FAIL (negative slack)
+
+Flat timing and sign-off agree on that endpoint to 0.05 ps at the fast corner
+(-0.001256 ns in sign-off). Hold across the partition boundaries passes with +0.155 ns.
+Flat timing was not run on trial top-e8.

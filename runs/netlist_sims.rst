@@ -249,3 +249,14 @@ MBIST, three stuck-bit cases               mbist_fail raised in each, as expecte
 =========================================  =============================================
 
 These are 25 of 25 chains and every MBIST case. The fast corner was not simulated.
+
+On top-r18 and lane_pair-r16
+----------------------------
+
+The release run at commit e1278bc ran the same targets inside ``make signoff`` on its
+final databases, with slow-corner SDF. The four-state simulation passed at both levels,
+the scan shift compared 72 bits on each of the 25 chains with 0 mismatches, and the
+MBIST simulation passed with good macros and raised mbist_fail in each of its three
+stuck-bit cases (655 s each on the top's netlist). The hold miss of top-r18 lies on a
+functional path inside u_host, which these simulations, run with slow-corner delays,
+cannot show.
