@@ -98,6 +98,7 @@ endpoint that sign-off fails, u_host.in_seq[8] to u_host.entry_seq[0][8]::
     mbist  slow  setup      0.1540       0.0000     0.3798       62  PASS
     mbist  fast  hold      -0.0013      -0.0013     0.1545       65  FAIL (negative slack)
 
-Flat timing and sign-off agree on that endpoint to 0.05 ps at the fast corner
-(-0.001256 ns in sign-off). Hold across the partition boundaries passes with +0.155 ns.
+Flat timing and sign-off agree on that endpoint to the printed precision at the fast
+corner (-0.001256 ns in sign-off). Hold across the partition boundaries passes with
++0.155 ns.
 Flat timing was not run on trial top-e8.
