@@ -16,7 +16,8 @@ lane_pair-r16 and top-r18), signed off the partition (SIGNOFF PASS with 28 check
 recorded, and with the release bars, 29) and missed at the top by one hold endpoint:
 sign-off failed `slack` with -0.006 ns from u_host.in_seq[8] to u_host.entry_seq[0][8],
 where the ECO's hold repair had stopped without a cell (RSZ-0064). Every other check of
-the top passed. Commit f939db9 makes the ECO put a delay cell at such an endpoint; one
+the top passed, and so did the project's own checks except flat timing, which fails on
+the same endpoint by 1 ps at the fast corner. Commit f939db9 makes the ECO put a delay cell at such an endpoint; one
 more ECO round with it on top-r18's database (trial top-e8) passes sign-off's timing
 check in every mode and corner (hold +0.027 ns), but no clean run has used it yet. An
 earlier top, top-r17, built step by step on the same flow, passed sign-off with 30
