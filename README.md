@@ -228,8 +228,8 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 18 minutes (1,092 s) on a clean clone of commit
-4e54465, beside the release run's own checks. The commits after it change only documents.
+of the placed netlists. It passed in 16 minutes (929 s) on a clean clone of commit
+c725c47.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
