@@ -409,3 +409,25 @@ each level, spare distance 119.6 and 122.5 um, channels 39.84 um). Flat timing f
 Its setup was +0.154 ns, and hold across the partition boundaries +0.155 ns. The target
 therefore failed, and ``make signoff`` ended with an error. The hand-off views and the
 layout picture above were made after it on the same build.
+
+Fourth attempt
+==============
+
+We ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` once from a fresh clone
+at 438f275, with build/ a link to an empty folder, from 06:38 to past 14:22 UTC. This
+was the first clean run with the ECO's delay-cell step.
+
+- Partition lane_pair-r17: SIGNOFF PASS with 28 checks (recorded) and with the release
+  bars (29). Figures equal lane_pair-r16 (setup +0.167 ns, hold +0.049 ns).
+- Top top-r19: global route with 0 overflow and WNS -0.144 ns. The first detailed route
+  took 48 minutes, to 0 violations and 87 antenna nets. The second route's guides-tiles
+  iterations ran on one worker for 23 to 62 minutes each, with 71 to 40 violations in
+  the band at the north edge (x 620 to 660 um and 2410 to 2460 um, y 1710 to 1770 um).
+- Top sign-off: SIGNOFF FAIL, 29 passed. Timing passes in every mode and corner (setup
+  +0.163 ns, hold +0.019 ns, power 162.7 mW). The single failure is the pending hold
+  row, which no longer matches anything, so the command asks for its removal. DRC
+  (2,630 s) and LVS passed. The row is removed after this run.
+- The release bars on the top gave the same result (slack fails only on that row).
+- The project's own checks were still running when this record was written (scan
+  shift of the partition chains had passed). Flat timing was not yet read, so its
+  pending row stays.
