@@ -221,17 +221,25 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
   # the drivers of pins over a slew or capacitance limit are sized up instead, a delay
   # cell or a partition output that cannot be sized gets a buffer at its output pin, and
   # setup is repaired by sizing.
-  proc violating_drivers {check} {
+  # Pins within ECO_ELECTRICAL_MARGIN percent of their limit count as violations. The
+  # last round's rerouting pushed an output port buffer from under its 600 fF limit to
+  # 601.9 fF at sign-off (run top-r20), and no later round could see it.
+  set electrical_margin [expr {[env_var_exists_and_non_empty ECO_ELECTRICAL_MARGIN] ?
+    $::env(ECO_ELECTRICAL_MARGIN) : 0}]
+  proc violating_drivers {check margin} {
     sta::redirect_string_begin
-    report_check_types $check -violators
+    report_check_types $check -max_count 1000 -no_line_splits
     set text [sta::redirect_string_end]
     set drivers [dict create]
     foreach line [split $text "\n"] {
-      if {![string match *VIOLATED* $line]} {
+      if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} {
         continue
       }
-      if {![regexp {^\s*(\S+)\s} $line -> name]} {
-        utl::error FLW 973 "unread violation line: $line"
+      if {![regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s} $line -> name limit value]} {
+        utl::error FLW 973 "unread check line: $line"
+      }
+      if {$value <= $limit * (1.0 - $margin / 100.0)} {
+        continue
       }
       if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
         set net [[[ord::get_db_block] findBTerm $name] getNet]
@@ -262,7 +270,11 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
   # One pass only: the parasitics of a net change only once it is routed again, so a
   # second pass would read the same violations and stack buffers.
   set outputs [dict create]
-  foreach output [concat [violating_drivers -max_slew] [violating_drivers -max_capacitance]] {
+  set_cmd_units -capacitance fF
+  set near_limit [concat [violating_drivers -max_slew $electrical_margin] \
+    [violating_drivers -max_capacitance $electrical_margin]]
+  set_cmd_units -capacitance pF
+  foreach output $near_limit {
     dict set outputs [$output getName] $output
   }
   set changed 0

@@ -185,3 +185,6 @@ export ECO_HOLD_UNREAD_CLOCKS = axil_clk s_axil_aclk
 # run top-r13 (setup from -1.06 to -3.62 ns), so the top's ECO sizes cells instead and
 # runs in two rounds (TOP_ECO_ROUNDS in flow.mk), the second taking out rebuffer chains.
 export ECO_SIZING_ONLY = 1
+# A pin within 10% of its slew or capacitance limit is sized too, since the rerouting of
+# the last round can move a net past its limit unseen.
+export ECO_ELECTRICAL_MARGIN = 10
