@@ -421,6 +421,58 @@ and hold is not judged before the clock tree.
      - 0 (router), 0 antenna nets
      - n/a
      - `release.rst`
+   * - lane_pair-r17
+     - partition, fourth release attempt at 438f275, clean checkout
+     - GDS, ECO in two rounds, sign-off with --record and with --release (SIGNOFF PASS)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r19
+     - top, fourth release attempt at 438f275 on the views of lane_pair-r17
+     - GDS, ECO in two rounds, fill, sign-off with --record (SIGNOFF FAIL: only the
+       stale pending hold row); own checks cut off with the session
+     - +0.163 (sign-off); -0.144 at global route
+     - 0
+     - +0.019 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - n/a
+     - `release.rst`
+   * - lane_pair-r18
+     - partition, fifth release attempt at de7296e, empty build folder
+     - GDS, ECO in two rounds, sign-off with --record and with --release (SIGNOFF PASS)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r20
+     - top, fifth release attempt at de7296e on the views of lane_pair-r18
+     - GDS, ECO in two rounds, fill, sign-off with --record and with --release
+       (SIGNOFF FAIL: electrical, one pin 1.9 fF over), own checks passed
+     - +0.129 (sign-off); -0.25 at global route
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 315,533 with decap
+     - `release.rst`
+   * - top-e9
+     - top, the ECO of 311f2fd (margin of 10%) again on top-r20's routed database
+     - ECO in two rounds, fill, sign-off (SIGNOFF PASS, 31 checks), own checks passed
+     - +0.119 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - n/a
+     - 0, DRC and LVS clean (sign-off)
+     - 315,515 with decap
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -446,7 +498,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r18 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r20 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

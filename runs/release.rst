@@ -6,7 +6,8 @@ A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, wit
 --release``) on each level in the same build. The first attempt, at commit ca7553d, made
 the partition lane_pair-r14 and the top top-r15, and was stopped in the top's detailed
 route. The second, at commits fb6cfff and 86e1b91, made lane_pair-r15 and top-r16. The
-third, at commit e1278bc, made lane_pair-r16 and top-r18. The partition's flow ran at
+third, at commit e1278bc, made lane_pair-r16 and top-r18, the fourth, at 438f275,
+lane_pair-r17 and top-r19, and the fifth, at de7296e, lane_pair-r18 and top-r20. The partition's flow ran at
 8 threads, the top's at 12, and the partition's sign-off at 6 threads beside the top's
 flow.
 
@@ -431,3 +432,132 @@ was the first clean run with the ECO's delay-cell step.
 - The project's own checks were still running when this record was written (scan
   shift of the partition chains had passed). Flat timing was not yet read, so its
   pending row stays.
+
+Fifth attempt
+=============
+
+The fifth attempt ran on a new machine at commit de7296e, in /work's own clone with
+``build/`` a link to an empty folder and no change in the working tree. The partition
+was built to its filled GDS and the top through its route stage by their own make
+targets (``lane_pair-final-views``, ``lane_pair-fill``, ``top-route``), and then
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` ran on the same build. Its
+first step runs the partition's ECO again, which rewrites the partition views, and the
+flow then rebuilt the top from synthesis, so every database that sign-off read was
+made inside ``make signoff`` except the partition's routed database before its ECO.
+The release bars ran beside it, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - End (UTC)
+   * - partition, synthesis to filled GDS (own targets)
+     - 16:00
+     - 16:25
+   * - ``make signoff``: partition ECO (two rounds), views at three corners, fill
+     - 17:25
+     - 17:37
+   * - partition, sign-off with --record, 6 threads
+     - 17:37
+     - 17:52
+   * - partition, sign-off with --release, 3 threads
+     - 17:52
+     - 18:03
+   * - top, synthesis to global route
+     - 17:37
+     - 17:42
+   * - top, route stage with its antenna loop
+     - 17:42
+     - 18:49
+   * - top, final report, ECO (two rounds), fill
+     - 18:49
+     - 19:28
+   * - top, sign-off with --record, 12 threads, and with --release, 4 threads
+     - 19:28
+     - 19:48
+   * - the project's own checks
+     - 19:48
+     - 19:59
+
+The first top build (16:25 to 17:25, discarded when the views were rewritten) routed in
+the same time. On this machine the top's first detailed route took 1,075 s, and the
+antenna loop needed three more routes (12, 3 and 0 nets), one of whose guides tiles
+iterations held a single worker for 26 minutes.
+
+Results:
+
+- Partition lane_pair-r18: SIGNOFF PASS with 28 checks (recorded) and with the release
+  bars (29), figures equal to lane_pair-r15 to lane_pair-r17.
+- Top top-r20: SIGNOFF FAIL, 29 passed, failed ``electrical``::
+
+      FAIL  electrical   25 of 28 items passed, 65 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst output2537/X 601.9 fF (at most 600)
+      PASS  slack        60 of 60 items passed, 66 s
+      PASS  lvs          11 of 11 items passed, 611 s
+      PASS  drc          3 of 3 items passed, 1225 s
+      SIGNOFF FAIL hstx_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+  The same pin fails in shift and mbist. Setup +0.129 ns, hold +0.031 ns, power
+  162.7 mW, IR drop 0.33% (VDD) and 0.29% (VSS), port skew 0.429, 0.431 and 0.017 ns,
+  clock pin slew 102 ps.
+- The release bars on the top failed ``electrical`` on the same pin and ``record``,
+  which compared excepted_endpoints (2,854) with the 2,858 of the committed
+  runs/signoff.csv before the recording run had rewritten it.
+- Own checks, all passed: the four-state simulation, scan shift through all 25 chains
+  and MBIST (good macros and three stuck-bit cases) with slow-corner SDF, flat timing
+  (setup +0.1295 ns, hold +0.016 ns, +0.158 ns across a partition boundary), and the
+  physical checks (decap 6.00% at each level, spare distance 119.6 and 122.5 um,
+  channels 39.84 um).
+
+Cause and fix
+-------------
+
+The top's ECO sizes cells rather than buffering, and it took only the drivers of pins
+already over a limit. In its own reading after the second round, on the kit's
+extraction, output2537/X stood at the limit (0.60 pF, slack -0.00), so the second
+round's rerouting had moved it there, and no round came after. Commit 311f2fd makes the
+ECO read the worst pins of each check and size every driver within
+``ECO_ELECTRICAL_MARGIN`` percent of its limit, 10 at the top. On top-r20's final
+database this selects one slew driver and six capacitance drivers.
+
+Trial top-e9 ran ``make top-eco top-fill`` with that commit on the same build, from
+top-r20's routed database, then ``signoff run signoff/hstx_top.toml -j 12`` and the
+top's own checks. The first round sized or buffered 18 drivers (against 12 in top-r20),
+among them output2537 from sg13g2_buf_2 to sg13g2_buf_4, and routed 314 nets again;
+the second routed 60. Sign-off::
+
+    PASS  electrical   28 of 28 items passed, 68 s
+    PASS  slack        60 of 60 items passed, 69 s
+    PASS  lvs          11 of 11 items passed, 545 s
+    PASS  drc          3 of 3 items passed, 1093 s
+    SIGNOFF PASS hstx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r20
+     - top-e9
+   * - worst capacitance (slow corner)
+     - 601.9 fF of 600 (output2537/X)
+     - 268.3 fF of 300 (hold4793/X)
+   * - setup, hold (ns)
+     - +0.129, +0.031
+     - +0.119, +0.031
+   * - flat timing setup, hold (ns)
+     - +0.1295, +0.016
+     - +0.1195, +0.015
+   * - port skew lane_clk, axil_clk, fb_clk (ns)
+     - 0.429, 0.431, 0.017
+     - 0.431, 0.432, 0.018
+   * - power (mW), IR drop VDD (%)
+     - 162.7, 0.327
+     - 162.7, 0.328
+   * - placed cells without fillers
+     - 17,859
+     - 17,852
+
+The four-state simulation, scan shift, MBIST with SDF delays, flat timing and the top's
+physical checks passed on top-e9. It is not a release: its ECO ran at a later commit
+than the rest of its build, so the next clean run at 311f2fd or later has to repeat it.

@@ -11,18 +11,20 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Merged and filled top layout](runs/hstx_top_merged.png)
 
-The release run, `make signoff` from a clean checkout at commit e1278bc (runs
-lane_pair-r16 and top-r18), signed off the partition (SIGNOFF PASS with 28 checks,
-recorded, and with the release bars, 29) and missed at the top by one hold endpoint:
-sign-off failed `slack` with -0.006 ns from u_host.in_seq[8] to u_host.entry_seq[0][8],
-where the ECO's hold repair had stopped without a cell (RSZ-0064). Every other check of
-the top passed, and so did the project's own checks except flat timing, which fails on
-the same endpoint by 1 ps at the fast corner. Commit f939db9 makes the ECO put a delay cell at such an endpoint; one
-more ECO round with it on top-r18's database (trial top-e8) passes sign-off's timing
-check in every mode and corner (hold +0.027 ns), but no clean run has used it yet. An
-earlier top, top-r17, built step by step on the same flow, passed sign-off with 30
-checks and the release bars with 31. Release 1.0 is therefore not made, and the design
-is **not signed off as a whole** (see Release 1.0 below).
+The latest release run, `make signoff` on an empty build folder at commit de7296e (runs
+lane_pair-r18 and top-r20), signed off the partition (SIGNOFF PASS with 28 checks,
+recorded, and with the release bars, 29) and missed at the top by one pin: sign-off
+failed `electrical` with output2537/X at 601.9 fF against its limit of 600 fF, in every
+mode at the slow corner. Every other check of the top passed, timing in every mode and
+corner (setup +0.129 ns, hold +0.031 ns), DRC and LVS of the merged, filled GDS among
+them, and so did every one of the project's own checks, flat timing included. Commit
+311f2fd makes the top's ECO size every driver within 10% of its slew or capacitance
+limit. One more ECO with it on top-r20's routed database (trial top-e9) gave SIGNOFF
+PASS at the top with 31 checks (worst capacitance 268.3 fF against 300, setup +0.119 ns,
+hold +0.031 ns), and the own checks on it passed (flat timing setup +0.1195 ns, hold
++0.015 ns). No clean run has used that commit yet, so release 1.0 is not made, and the
+design is **not signed off as a whole** (see Release 1.0 below). The picture above is
+the merged, filled GDS of top-r20.
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
@@ -34,71 +36,72 @@ mismatch for each descriptor table in the MBIST controller (top setup, review ro
 
 ## Targets
 
-Figures come from the release run at commit e1278bc (lane_pair-r16, which repeats
-lane_pair-r15's figures, and top-r18): the sign-off command's, recorded in
+Figures come from the release run at commit de7296e (lane_pair-r18, which repeats
+lane_pair-r15's figures, and top-r20): the sign-off command's, recorded in
 runs/signoff.csv, and the project's own checks in the same `make signoff`. In that run
-the four-state simulation, scan shift through all 25 chains and MBIST with SDF delays
-passed on the final netlists of both levels. Runs are
-recorded in [runs/](runs/README.rst), the release attempts in runs/release.rst.
+the four-state simulation, scan shift through all 25 chains, MBIST with SDF delays and
+flat timing passed on the final netlists of both levels. Runs are recorded in
+[runs/](runs/README.rst), the release attempts in runs/release.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Video accepted without resends | at least 15 of 16 cycles (93.75%) | 94.03% on the worst line length, acknowledgments at the specified 388 cycles | bench test=workload | met |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r16 sign-off | met |
-| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r16 sign-off | met |
-| Setup, slow corner, top | as above | +0.154 ns (func, mbist) | top-r18 sign-off | met |
-| Hold, top | as above | -0.006 ns at the slow corner and -0.001 ns at the fast corner, one endpoint (u_host.entry_seq[0][8]); +0.027 ns at the fast corner after the ECO's delay cell step (trial top-e8, timing check only); +0.020 ns in top-r17 | top-r18 sign-off | not met in the release run |
-| Slew, capacitance, fanout | the cells' limits | met at both levels, every mode and corner | lane_pair-r16, top-r18 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | setup +0.154 ns (func, mbist) at the slow corner, hold -0.001 ns at the fast corner on the one endpoint that sign-off fails, +0.155 ns across a partition boundary; top-r17 passed (hold +0.011 ns) | `make flat-timing` on top-r18 and lane_pair-r16 | not met in the release run |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 102 ps, skew 0.439 ns (lane_clk), 0.431 ns (axil_clk), 0.018 ns (fb_clk) | lane_pair-r16, top-r18 sign-off | met |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r18 sign-off | met |
-| Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r15, `make lane_pair-physical` | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r18 | met |
-| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r16 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.29% (VSS) at the workload's power (162.6 mW with the four partitions), six taps a rail on TopMetal2 | top-r18 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 nets in the partition and 3 top nets in top-r17 (see Open) | lane_pair-r16, top-r18 sign-off | met by sign-off, see Open |
-| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r16 and top-r18 | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r16 and top-r18 | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r16, top-r18 sign-off | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r16, top-r18 sign-off | met |
-| Size | about 78,000 placed cells, 18 SRAMs | 89,778 placed cells and 18 SRAMs (see below) | lane_pair-r16, top-r18 | reported |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r18 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r18 sign-off | met |
+| Setup, slow corner, top | as above | +0.129 ns (func, mbist) | top-r20 sign-off | met |
+| Hold, top | as above | +0.031 ns | top-r20 sign-off | met |
+| Slew, capacitance, fanout | the cells' limits | partition met; top: one pin over, output2537/X at 601.9 fF against 600 fF at the slow corner in every mode, slew and fanout met; met after the ECO of 311f2fd (trial top-e9, worst 268.3 fF against 300) | lane_pair-r18, top-r20 sign-off | not met at the top in the release run |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.1295 ns (func, mbist) at the slow corner, hold +0.016 ns at the fast corner, +0.158 ns across a partition boundary | `make flat-timing` on top-r20 and lane_pair-r18 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 102 ps, skew 0.429 ns (lane_clk), 0.431 ns (axil_clk), 0.017 ns (fb_clk) | lane_pair-r18, top-r20 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r20 sign-off | met |
+| Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r18, `make lane_pair-physical` | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r20 | met |
+| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r18 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.29% (VSS) at the workload's power (162.7 mW with the four partitions), six taps a rail on TopMetal2 | top-r20 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 nets in the partition and 3 top nets in top-r17 (see Open) | lane_pair-r18, top-r20 sign-off | met by sign-off, see Open |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r18 and top-r20 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r18 and top-r20 | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r18, top-r20 sign-off | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r18, top-r20 sign-off | met |
+| Size | about 78,000 placed cells, 18 SRAMs | 89,783 placed cells and 18 SRAMs (see below) | lane_pair-r18, top-r20 | reported |
 
 Cell counts, standard cells without fillers:
 
 | Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
 |---|---|---|---|
 | hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,981 | 1,496, 447, 195, 450, 1,903, 3,699 |
-| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,854 | 702, 2,361, 1,664, 950, 1,586, 1,483 |
+| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,859 | 691, 2,360, 1,667, 950, 1,586, 1,483 |
 
 Synthesized counts are from sign-off's size check, placed counts from the routed
-databases read with odb (lane_pair-r16, top-r18). Ties are counted among the placed cells
-because every flop of the kit has a reset pin and a flop without a reset takes a tie
-cell. The placed total is 4 x 17,981 + 17,854.
+databases read with odb (lane_pair-r18, top-r20), and the clock tree counts from
+`make *-physical`. Ties are counted among the placed cells because every flop of the
+kit has a reset pin and a flop without a reset takes a tie cell. The placed total is
+4 x 17,981 + 17,859.
 
 ## Release 1.0
 
 Release 1.0 is not made. A release is `make signoff` from a clean checkout at one commit,
-followed by the release bars on each level. The third attempt (commit e1278bc) is that
-run, and its top failed sign-off on one hold endpoint by 6 ps (see above and
-runs/release.rst). Its partition passes with and without the release bars. The
-checklist below was read on the merged, filled GDS of top-r17 with lane_pair-r15, the
-candidate that passes sign-off at both levels but whose top was built step by step.
+followed by the release bars on each level. The fifth attempt (commit de7296e) is the
+latest such run. Its partition passes with and without the release bars, and its top
+failed sign-off on one pin over its capacitance limit by 1.9 fF (see above and
+runs/release.rst). The checklist below was read on that run's merged, filled GDS and
+databases.
 
-| Item | Requirement | Candidate (top-r17 with lane_pair-r15) | Run |
+| Item | Requirement | Release run (top-r20 with lane_pair-r18) | Run |
 |---|---|---|---|
-| Antenna | no violation | 0 by sign-off's antenna check at both levels; the stricter deck marks 7 partition nets and 3 top nets | top-r17 and lane_pair-r15 sign-off; the stricter deck on the merged GDS |
-| Fill and density | the kit's density rules | pass on the merged GDS and the partition's GDS | top-r17 and lane_pair-r15 sign-off |
+| Antenna | no violation | 0 by sign-off's antenna check at both levels; the stricter deck was last run on top-r17 (7 partition nets and 3 top nets) | top-r20 and lane_pair-r18 sign-off |
+| Fill and density | the kit's density rules | pass on the merged GDS and the partition's GDS | top-r20 and lane_pair-r18 sign-off |
 | Decap share | at least 5% of cell area | 6.00% at each level | `make *-physical` |
 | Spare-cell distance | at most 150 um | 119.6 um (partition), 122.5 um (top) | `make *-physical` |
-| DRC, merged GDS with fill | clean, no waiver | clean (main deck with density; the partition inside with its extra rules in its own run) | top-r17 and lane_pair-r15 sign-off |
-| LVS | clean, no waiver | clean at both levels, the top against the partition views | top-r17 and lane_pair-r15 sign-off |
-| Outline | 2:1 | 3,674.16 x 1,837.08 um | top-r17 |
+| DRC, merged GDS with fill | clean, no waiver | clean (main deck with density, 590 rules; the partition inside with its extra rules in its own run) | top-r20 and lane_pair-r18 sign-off |
+| LVS | clean, no waiver | clean at both levels, the top against the partition views (194,371 instances, 15,736 nets, 1,115 ports) | top-r20 and lane_pair-r18 sign-off |
+| Outline | 2:1 | 3,674.16 x 1,837.08 um | top-r20 sign-off |
 | Channels | at most 40 um | 39.84 um | `make top-physical` |
-| Pin edges | by interface | every pin group on its edge | `check_floorplan.py` on the placed database of top-r17 (26 of 26 passed) |
+| Pin edges | by interface | every pin group on its edge | `check_floorplan.py` in CI on the placed top (26 of 26 passed) |
 | Routing layers | partition Metal1 to Metal5, top adds TopMetal2 | pass | sign-off routing check, both levels |
-| Static IR drop | 2% at 1.25 times the peak workload, the levels' drops added | worst rails 0.050% (partition) plus 0.33% (top) at the workload, 0.376%; scaled by 1.25, since a static drop is linear in the current, 0.47% | lane_pair-r15, top-r17 sign-off |
-| Supply taps | six a rail on TopMetal2, three north and three south | six a rail, given to sign-off as power sources | top-r17 sign-off |
+| Static IR drop | 2% at 1.25 times the peak workload, the levels' drops added | worst rails 0.050% (partition) plus 0.33% (top) at the workload, 0.377%; scaled by 1.25, since a static drop is linear in the current, 0.47% | lane_pair-r18, top-r20 sign-off |
+| Supply taps | six a rail on TopMetal2, three north and three south | six a rail, given to sign-off as power sources | top-r20 sign-off |
 
 ## What is closed and what is open
 
@@ -115,14 +118,17 @@ Closed:
   buffer that closes the packet under way. Design, bench, coverage and mutants pass at
   both levels in CI; hstx_axil_regs is back in the mutation draw.
 - The partition from a clean checkout to a signed-off, filled GDS in `make signoff`,
-  three times: at commit ca7553d (lane_pair-r14), in the second release attempt
-  (lane_pair-r15, commit 86e1b91) and in the release run at commit e1278bc
-  (lane_pair-r16), each with SIGNOFF PASS (28 checks, recorded) and SIGNOFF PASS with
-  the release bars (29 checks). The three give the same figures.
-- The top from a clean checkout in the same run (top-r18): routed to zero violations and
-  zero antenna nets, and passing every sign-off check except one hold endpoint (see
-  Open). The ECO's hold repair now ends with a delay cell at any endpoint that it leaves
-  (commit f939db9), judged on top-r18's database (runs/release.rst).
+  five times, most recently at commit de7296e (lane_pair-r18), each with SIGNOFF PASS
+  (28 checks, recorded) and SIGNOFF PASS with the release bars (29 checks). The runs
+  since lane_pair-r15 give the same figures.
+- The top from a clean checkout in the same run (top-r20): every sign-off check but
+  `electrical` passes, timing in every mode and corner among them, after the ECO's
+  delay cell step (commit f939db9) closed the hold endpoint of top-r18. The parts of
+  that run add up to about three hours for a whole `make signoff` on this machine
+  (runs/release.rst).
+- The project's own checks on top-r20 and lane_pair-r18: the four-state simulation,
+  scan shift through all 25 chains and MBIST with SDF delays, flat timing in every mode
+  at both corners, and the physical checks of both levels.
 - The ECO's reading of the AXI read data paths, 1.3 ns worse than sign-off's, is traced
   to the divided clock's latency with three corners loaded (runs/eco.rst).
 - The top from RTL to a signed-off, merged and filled GDS: SIGNOFF PASS (top-r17 after
@@ -178,20 +184,16 @@ Closed:
 Open:
 
 - Release 1.0. No single `make signoff` from a clean checkout has yet passed at both
-  levels. The third attempt (commit e1278bc) signed off the partition again
-  (lane_pair-r16, figures equal to lane_pair-r15) and routed the top to zero violations
-  and zero antenna nets, but sign-off of its top (top-r18) failed hold by 6 ps at
-  u_host.entry_seq[0][8] in every mode and corner, and flat timing failed on the same
-  endpoint by 1 ps at the fast corner (both in signoff/pending). The ECO's fix
-  (commit f939db9) passed sign-off's timing check on that database as trial top-e8 and
-  waits for the next clean run, which takes about 6 h 40 min on this machine.
-- The top's route with its antenna loop still takes 2 h 39 min (top-e6), and 3 h 26 min
-  in top-r18, where one worker of the first route ran alone for an hour. The first route
-  converges in 44 minutes, but the antenna check then finds 69 nets, and each of five
-  repairs is followed by a full route. The route after the first repair again held one
-  worker alone for 41 minutes (a guides tiles worker whose box is as long as one of the
-  strip's long nets). Diodes placed before detailed routing on the nets that the global
-  route reads near the limit would shorten this loop; this is not done.
+  levels. The fifth attempt (commit de7296e) signed off the partition again
+  (lane_pair-r18) and passed every own check, but sign-off of its top (top-r20) failed
+  `electrical` on output2537/X, 601.9 fF against 600 fF, which the second ECO round's
+  rerouting had pushed over the limit. The ECO's fix (commit 311f2fd)
+  passed every sign-off check on that database as trial top-e9 and waits for the next
+  clean run, which this machine should finish in about three hours.
+- The top's route stage still spends most of its time in single-worker guides tiles
+  iterations at the descriptor macros' pin edges (up to 26 minutes in one iteration of
+  top-r20), where the strip's long nets cross the macros on Metal5. It now takes about
+  an hour in all, so this no longer holds up a release run.
 - A stricter reading of the kit's antenna deck, in which each metal level counts only
   the diodes that it already reaches, marks 7 nets into the SRAM input pins of the
   partition (14 gates inside the macros) at cumulative ratios of 203 to 236 against the
@@ -202,7 +204,7 @@ Open:
 - The top's ECO cannot judge setup towards the divided AXI clocks, since with its
   three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
-- The placed total is 89,778 cells (top-r18) against the planned 78,000. Hold buffers (2,361 at
+- The placed total is 89,783 cells (top-r20) against the planned 78,000. Hold buffers (2,360 at
   the top), ties, spares, diodes and decap make up the difference; the logic is at full
   size.
 - Mutants: the macro fault runs and the proofs are not read by the sign-off command,
@@ -215,8 +217,9 @@ Open:
 - Bench weaknesses: no run fills the buffer in the middle of a packet except the resend
   case, so the beat limit rests on that case and the protocol model; the general
   checker does not judge the 16-cycle close.
-- doc/integration.rst gives pin positions and mean clock arrivals from top-r13; they
-  were not read again on top-r17. Its timing, power and IR figures are from top-r17.
+- doc/integration.rst gives pin positions and mean clock arrivals from top-r18 and its
+  timing, power and IR figures from top-r17. They were not read again on top-r20, whose
+  sign-off figures are in the table above.
 
 ## Use
 
@@ -228,18 +231,19 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 16 minutes (929 s) on a clean clone of commit
-c725c47.
+of the placed netlists. It passed in 505 s on a clean clone of commit 311f2fd, on a new machine and beside
+a flow run.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
 full with the flags in SIGNOFF_FLAGS (`--record` for a run that writes runs/signoff.csv),
 and then the project's own checks on the final netlists and databases. `make release`
-then applies the release bars on the same build. In the release run (commit e1278bc)
-the partition took 57 minutes to its views and its sign-off 34 minutes more beside the
-top. The top took 12 minutes to global route, 3 h 26 min in the route stage with its
-antenna loop, 1 h 19 min for the final report, ECO and fill, and 43 minutes for its
-sign-off, and the own checks followed, over seven hours in all.
+then applies the release bars on the same build. In the fifth release attempt (commit
+de7296e) the partition took 25 minutes to its filled GDS and 11 minutes for its ECO
+and views, and its sign-off 15 minutes beside the top. The top took 5 minutes to global
+route, 67 minutes in the route stage with its antenna loop, 38 minutes for the final
+report, ECO and fill, and 20 minutes for its sign-off, and the own checks followed in
+11 minutes.
 
 | Target | What it does |
 |---|---|
