@@ -6,25 +6,21 @@ Damghan-HSTX is the eight-lane Camera Link HS device transmitter with a resend
 buffer, built in IHP SG13G2 at 137.5 MHz. The chip places one hard block,
 ``hstx_top``, which contains four copies of the two-lane partition
 ``hstx_lane_pair`` (u_pair0 to u_pair3 from west to east) and 18 SRAM macros.
-The die is 3,674.16 x 1,837.08 um (6,749,726 um2, run top-r18). The partitions
+The die is 3,674.16 x 1,837.08 um (6,749,726 um2, run top-r21). The partitions
 stand R0 at x = 34.08 + 911.52 k um and y = 60.48 um, with 39.84 um channels
 between them, and the strip above them holds the top's own logic.
 
-The partition is signed off from a clean checkout (SIGNOFF PASS on runs
-lane_pair-r15 and lane_pair-r16, with and without the release bars). The top
-passes sign-off on run top-r17, built step by step. In the release run, top-r18,
-it failed hold by 6 ps at one register inside u_host and passed every other check,
-and `Open items`_ gives what remains open. Figures below name the run that made
-them. Timing figures come from top-r17.
-Pin positions and mean clock arrivals come from the routed top of run top-r18
-after its ECO, the release run, whose pins equal those of top-r17.
+Both levels are signed off from one clean checkout. Release 1.0 is ``make
+signoff`` at commit 5152a22, which made the partition run lane_pair-r19 and the top
+run top-r21, both SIGNOFF PASS with and without the release bars. Figures below come
+from those runs unless they name another, and `Open items`_ gives what remains open.
 
 Pins
 ====
 
 Every signal pin is a 0.20 x 0.72 um shape on the die edge. North and south
 pins are on Metal4, west and east pins on Metal3 or Metal5. Positions are from
-the routed top of run top-r18 after its ECO, and follow the edges that the
+the routed top of run top-r21 after its ECO, and follow the edges that the
 specification gives in section Pin edges.
 
 =====  ========  ==================================  ==============================
@@ -53,13 +49,13 @@ No west or east pin lies beside a partition. Most west pins are on Metal3, and
 Metal5 carries the own chain ends, 7 of the 16 scan_out_pair bits, fb_rst_n
 and five fb_in bits.
 
-The top routes signals on Metal2 to TopMetal2. After the ECO of run top-r18 it
-has 1,677 um of signal wire on TopMetal1 and none on TopMetal2, and its grid
+The top routes signals on Metal2 to TopMetal2. After the ECO of run top-r21 it
+has 2,163 um of signal wire on TopMetal1 and none on TopMetal2, and its grid
 uses TopMetal1 and TopMetal2 across the die. The abstract is written with its
 occupied layers bloated, so the chip sees every routing layer blocked over the
 block.
 
-In run top-r18 the VDD and VSS pins are the ends of the TopMetal1
+In run top-r21 the VDD and VSS pins are the ends of the TopMetal1
 supply columns at the north and south edges, 4 um wide, 242 shapes a net. The
 TopMetal2 rails that sign-off feeds are special wiring, not pins (see
 `Power`_).
@@ -75,13 +71,13 @@ Clock        Source                              Period   Setup        Mean arri
                                                  (ns)     uncertainty  slow / typ / fast
 ===========  ==================================  =======  ===========  ====================
 lane_clk     input port, north                   7.272    0.218        2.72 / 1.75 / 1.22
-axil_clk     divider gate u_axil_gate            14.544   0.436        3.11 / 1.99 / 1.36
+axil_clk     divider gate u_axil_gate            14.544   0.436        3.12 / 1.99 / 1.36
              (sg13g2_slgcp_1), -edges {1 2 5}
 s_axil_aclk  output port, buffered axil_clk      14.544   0.436        n/a
 fb_clk       input port, west, asynchronous      10.0     0.300        0.588 / 0.372 / 0.252
 ===========  ==================================  =======  ===========  ====================
 
-The mean arrivals are those of the port registers in sign-off of run top-r18. Hold
+The mean arrivals are those of the port registers in sign-off of run top-r21. Hold
 uncertainty is 50 ps on every clock, and delays take a 5 % derate early and
 late. s_axil_aclk must clock the chip's AXI4-Lite master, and it is high for
 only 3.636 ns of its period. In shift every clock runs at 40 ns (25 MHz) with
@@ -119,15 +115,15 @@ sees one from its own clock. Paths between the families run only through these p
 bounded by one fb_clk period (40 ns in shift), with hold judged against the
 flop's own family.
 
-Sign-off of run top-r17 after its ECO gives these port figures. At the slow
-corner port skew is 0.445 ns on lane_clk, 0.432 ns on axil_clk and 0.014 ns on
-fb_clk against the specification's 0.5 ns. Output setup is +0.763 ns (worst
-io_msg_ready) and output hold +0.146 ns at the fast corner (worst vid_tready).
-Clock pin slew is 106 ps against 150 ps at the typical corner, an estimate
-because it rests on the typical library alone. The top's sign-off times each
-partition through its Liberty view. Flat timing of top-r17 with its four
-partitions of lane_pair-r15 passes in every mode, with +0.143 ns of hold across
-a partition boundary at the fast corner.
+Sign-off of run top-r21 gives these port figures. At the slow corner port skew
+is 0.458 ns on lane_clk, 0.435 ns on axil_clk and 0.014 ns on fb_clk against the
+specification's 0.5 ns. Output setup is +1.515 ns (worst io_msg_ready) and
+output hold +0.150 ns at the fast corner (worst vid_tready). Clock pin slew is
+123 ps against 150 ps at the typical corner, an estimate because it rests on the
+typical library alone. The top's sign-off times each partition through its
+Liberty view. Flat timing of top-r21 with its four partitions of lane_pair-r19
+passes in every mode, with +0.127 ns of hold across a partition boundary at the
+fast corner.
 
 Resets
 ======
@@ -135,9 +131,9 @@ Resets
 Every reset is asserted asynchronously and released through its own
 two-register synchroniser in its domain. Assertion needs no clock. A reset pin
 is timed as a plain path of 3.6 ns (20 ns in shift) with no removal check at
-the pin, because the synchronisers retime the release. Sign-off of run top-r17
-after its ECO reads recovery +0.784 ns (slow corner) and removal +0.356 ns
-(fast corner) inside the block.
+the pin, because the synchronisers retime the release. Sign-off of run top-r21
+reads recovery +0.739 ns (slow corner) and removal +0.354 ns (fast corner)
+inside the block.
 
 At power-up the chip runs lane_clk and fb_clk with every reset low, then:
 
@@ -190,7 +186,7 @@ every respect.
 The reset checks of run netlist-checks sample s_axil_aclk from lane edge 3
 after por_rst_n, the lane outputs from edge 4 and the AXI4-Lite outputs from
 edge 6, and pass. Sign-off's gate simulation passes test=resets on the final
-netlist of run top-r13.
+netlist of run top-r21.
 
 Test
 ====
@@ -222,23 +218,23 @@ chains. Chain c of pair k is bit 4k + c of scan_in_pair and scan_out_pair.
 =======================================  ========  =====  =============
 Chain ends                               Clock     Flops  Run
 =======================================  ========  =====  =============
-scan_in_0, scan_out_0                    axil_clk  77     top-r17
-scan_in_1, scan_out_1                    fb_clk    289    top-r17
-scan_in_2, scan_out_2                    lane_clk  610    top-r17
-scan_in_3, scan_out_3                    lane_clk  610    top-r17
-scan_in_4, scan_out_4                    lane_clk  608    top-r17
-scan_in_pair[4k+c], scan_out_pair[4k+c]  lane_clk  776    lane_pair-r15
+scan_in_0, scan_out_0                    axil_clk  77     top-r21
+scan_in_1, scan_out_1                    fb_clk    289    top-r21
+scan_in_2, scan_out_2                    lane_clk  610    top-r21
+scan_in_3, scan_out_3                    lane_clk  610    top-r21
+scan_in_4, scan_out_4                    lane_clk  608    top-r21
+scan_in_pair[4k+c], scan_out_pair[4k+c]  lane_clk  776    lane_pair-r19
 for c = 0, 1, 2
-scan_in_pair[4k+3], scan_out_pair[4k+3]  lane_clk  774    lane_pair-r15
+scan_in_pair[4k+3], scan_out_pair[4k+3]  lane_clk  774    lane_pair-r19
 =======================================  ========  =====  =============
 
 The longest chain sets a full load at 776 shift cycles, 31.0 us at 40 ns. The
 top's chains are linked again by placement after the first global placement.
 
-Shift sign-off of run top-r17 after its ECO passes setup and hold at every
+Shift sign-off of run top-r21 passes setup and hold at every
 corner. The scan shift simulation of the same final netlist with slow-corner SDF
 passes all five top chains and the 16 partition chains through the top, and the
-partition's four chains pass on run lane_pair-r15. No run record covers capture
+partition's four chains pass on run lane_pair-r19. No run record covers capture
 cycles or generated patterns.
 
 MBIST
@@ -270,7 +266,7 @@ A new run needs a new rising edge of mbist_start, and asserting lane_rst_n
 stops a run. All buffer and sequence state restarts after MBIST.
 
 The run takes 2,579 cycles (18.8 us) in bench run test=mbist. On the final
-netlist of run top-r17 after its ECO, with slow-corner SDF, ``make
+netlist of run top-r21, with slow-corner SDF, ``make
 mbist-netlist`` passes with good macros (mbist_fail low, 18 of 18 macros
 driven, 2,580 cycles), and the three stuck-bit cases (a partition buffer bit and
 a bit of each descriptor table) raise mbist_fail.
@@ -306,19 +302,19 @@ partition's own, so the 1.6 % is shared out. Both analyses are static at
 ===========================  =====  =================  =================  ==============
 Level                        Share  VDD                VSS                Run
 ===========================  =====  =================  =================  ==============
-top, taps to partition pins  1.1 %  0.326 % (3.52 mV)  0.298 % (3.21 mV)  top-r17, ECO
-partition, pins to cells     0.5 %  0.025 % (0.27 mV)  0.050 % (0.54 mV)  lane_pair-r15
-sum                          1.6 %  0.351 %            0.348 %            derived
+top, taps to partition pins  1.1 %  0.333 % (3.60 mV)  0.297 % (3.20 mV)  top-r21
+partition, pins to cells     0.5 %  0.025 % (0.27 mV)  0.050 % (0.54 mV)  lane_pair-r19
+sum                          1.6 %  0.358 %            0.347 %            derived
 ===========================  =====  =================  =================  ==============
 
-In top-r17 the worst VDD point is in the strip at x 1,465.88, y 1,632.51 um and
+In top-r21 the worst VDD point is in the strip at x 1,490.16, y 1,723.68 um and
 the worst VSS point in the middle channel between pairs 1 and 2 at x 1,828.56,
 y 1,123.05 um.
 
 Power is read in func mode at the slow corner over the peak window of bench
-run test=workload (330,226 to 332,830 ns, 2,603 ns). Sign-off of run top-r17
-after its ECO gives 162.6 mW for the whole block. Each partition counts with the
-32.49 mW of its own sign-off (run lane_pair-r15), 130.0 mW for the four. The
+run test=workload (330,226 to 332,830 ns, 2,603 ns). Sign-off of run top-r21
+gives 162.7 mW for the whole block. Each partition counts with the 32.49 mW of
+its own sign-off (run lane_pair-r19), 130.0 mW for the four. The
 activity comes from a run without cell delays, so glitch power is left out.
 
 Hand-off views
@@ -345,35 +341,35 @@ as the chip will read them. The top's views carry every open item below.
 Open items
 ==========
 
-The sign-off command passes the partition from a clean checkout (run
-lane_pair-r15, also with the release bars) and the top (run top-r17 after its
-second ECO round, built step by step). These items remain open:
+The sign-off command passes both levels from one clean checkout (runs
+lane_pair-r19 and top-r21, release 1.0 at commit 5152a22, also with the release
+bars). These items remain open:
 
 ==================  ==========================================================
 Item                Figure
 ==================  ==========================================================
-full rebuild        no single ``make signoff`` from a clean checkout has yet
-                    passed at both levels; release 1.0 is not made
-top hold            -0.006 ns at u_host.entry_seq[0][8] in the release run
-                    top-r18; the ECO's delay cell step closes it on that
-                    database (+0.027 ns), not yet in a clean run
-top route time      the top's route stage with its antenna loop takes 2 h
-                    39 min (trial top-e6) to 3 h 26 min (top-r18)
+top route time      the top's route stage with its antenna loop took 67
+                    minutes in top-r20 and 2 h 42 min in top-r21, on the
+                    same inputs
 stricter antenna    7 nets into the partition's SRAM pins at cumulative
-reading             ratios of 203 to 236 against 200, and 3 of the top's own
-                    nets in the strip, which sign-off's antenna check passes
+reading             ratios of 203 to 236 against 200, and one of the top's
+                    own nets in the strip at 202, which sign-off's antenna
+                    check passes
+flat hold margin    +0.009 ns at the fast corner from vid_tdata[122] to its
+                    skid buffer register (sign-off of the top alone reads
+                    +0.019 ns)
 ==================  ==========================================================
 
-Flat timing of the top with its four partitions passes in every mode on top-r17
-and lane_pair-r15, with setup +0.128 ns at the slow corner and hold +0.011 ns at
+Flat timing of the top with its four partitions passes in every mode on top-r21
+and lane_pair-r19, with setup +0.112 ns at the slow corner and hold +0.009 ns at
 the fast corner, when it reads the cell Liberty that the flow and sign-off read
 (revision 0.1.3). On revision 0.1.4 of the kit's library the top's worst setup
-path read about 0.1 ns worse on top-r14; top-r17 was not timed on 0.1.4.
+path read about 0.1 ns worse on top-r14; top-r21 was not timed on 0.1.4.
 
 The top's sign-off times each partition through its Liberty view, so the
 top's slacks above are those of that view. The scan shift through all 25 chains
 and the MBIST simulation with its stuck-bit cases pass on the final netlists of
-top-r17 and lane_pair-r15 with slow-corner SDF. The top's DRC in sign-off runs the
+top-r21 and lane_pair-r19 with slow-corner SDF. The top's DRC in sign-off runs the
 kit's main deck with density, and leaves out the kit's extra rules, which the
-partition's sign-off runs. The block holds 89,778 placed cells (4 x 17,981 +
-17,854, runs lane_pair-r16 and top-r18) against the planned 78,000.
+partition's sign-off runs. The block holds 89,798 placed cells (4 x 17,981 +
+17,874, runs lane_pair-r19 and top-r21) against the planned 78,000.

@@ -473,6 +473,27 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 315,515 with decap
      - `release.rst`
+   * - lane_pair-r19
+     - partition, sixth release attempt at 5152a22, fresh clone, empty build folder
+     - GDS, ECO in two rounds, sign-off with --record and with --release (SIGNOFF PASS)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r21
+     - top, sixth release attempt (release 1.0) at 5152a22 on the views of lane_pair-r19
+     - GDS, ECO in two rounds, fill, sign-off with --record and with --release
+       (SIGNOFF PASS), own checks passed, hand-off views written and read back
+     - +0.112 (sign-off); -0.144 at global route
+     - 0
+     - +0.019 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 315,513 with decap
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -498,7 +519,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r20 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r21 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

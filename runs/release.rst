@@ -7,7 +7,8 @@ A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, wit
 the partition lane_pair-r14 and the top top-r15, and was stopped in the top's detailed
 route. The second, at commits fb6cfff and 86e1b91, made lane_pair-r15 and top-r16. The
 third, at commit e1278bc, made lane_pair-r16 and top-r18, the fourth, at 438f275,
-lane_pair-r17 and top-r19, and the fifth, at de7296e, lane_pair-r18 and top-r20. The partition's flow ran at
+lane_pair-r17 and top-r19, the fifth, at de7296e, lane_pair-r18 and top-r20, and the
+sixth, at 5152a22, lane_pair-r19 and top-r21, which is release 1.0. The partition's flow ran at
 8 threads, the top's at 12, and the partition's sign-off at 6 threads beside the top's
 flow.
 
@@ -561,3 +562,143 @@ the second routed 60. Sign-off::
 The four-state simulation, scan shift, MBIST with SDF delays, flat timing and the top's
 physical checks passed on top-e9. It is not a release: its ECO ran at a later commit
 than the rest of its build, so the next clean run at 311f2fd or later has to repeat it.
+
+Sixth attempt
+=============
+
+The sixth attempt is the release run. It ran at commit 5152a22 in a fresh clone with
+``build/`` a link to an empty folder: ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=12`` once, uninterrupted, with the release bars on each level started in the
+same build as soon as that level's recording sign-off had ended. Every database that
+sign-off read was made inside that one ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - End (UTC)
+   * - partition, synthesis to filled GDS
+     - 21:37
+     - 21:53
+   * - partition, ECO (two rounds), views at three corners, fill
+     - 21:53
+     - 22:07
+   * - partition, sign-off with --record, 6 threads
+     - 22:07
+     - 22:24
+   * - partition, sign-off with --release, 3 threads
+     - 22:24
+     - 22:37
+   * - top, synthesis to global route
+     - 22:07
+     - 22:14
+   * - top, route stage with its antenna loop
+     - 22:14
+     - 00:56
+   * - top, final report, ECO (two rounds), fill
+     - 00:56
+     - 01:12
+   * - top, sign-off with --record, 12 threads
+     - 01:12
+     - 01:29
+   * - the project's own checks
+     - 01:29
+     - 01:41
+   * - top, sign-off with --release, 4 threads
+     - 01:29
+     - 01:48
+
+``make signoff`` ended with status 0 after 4 h 4 min.
+
+The top's route stage took 2 h 42 min against 67 minutes in the fifth attempt, on the
+same flow. Its first detailed route took 1,299 s in 17 iterations (1,075 s in 12 in the
+fifth), and the antenna loop then routed three more times (87, 18 and 1 nets, against 87,
+12 and 3). Most of the difference went into single-worker guides tiles iterations at the
+descriptor macros' pin edges. The top's synthesized netlist and placed database were
+byte-identical to top-r20's. The databases first differ after the clock tree stage,
+whose legalization ended at an HPWL of 1,680,418 um against 1,680,434, so every later
+step, the route included, worked on a slightly different layout.
+
+Results:
+
+- Partition lane_pair-r19: SIGNOFF PASS with 28 checks (recorded) and with the release
+  bars (29). Its figures equal those of lane_pair-r15 to lane_pair-r18, so its rows of
+  runs/signoff.csv did not change.
+- Top top-r21: SIGNOFF PASS with 30 checks (recorded)::
+
+      PASS  electrical   28 of 28 items passed, 66 s
+      PASS  slack        60 of 60 items passed, 68 s
+      PASS  lvs          11 of 11 items passed, 498 s
+      PASS  drc          3 of 3 items passed, 1038 s
+      SIGNOFF PASS hstx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+- The release bars on the top, in the same build after the recording run::
+
+      PASS  slack        60 of 60 items passed, 164 s
+      PASS  electrical   28 of 28 items passed, 164 s
+      PASS  lvs          11 of 11 items passed, 692 s
+      PASS  drc          3 of 3 items passed, 1100 s
+      PASS  record       19 of 19 items passed, 0 s
+      SIGNOFF PASS hstx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+- Own checks, all passed: the four-state simulation, scan shift through all 25 chains
+  and MBIST (good macros and three stuck-bit cases) with slow-corner SDF, flat timing
+  (setup +0.112 ns, hold +0.009 ns, +0.127 ns of hold across a partition boundary), and
+  the physical checks (decap 6.00% at each level, spare distance 119.6 and 122.5 um,
+  channels 39.84 um).
+- The stricter antenna deck of the kit (each metal level counting only the diodes that
+  it already reaches) on top-r21's merged, filled GDS, 15 minutes on one thread, marks
+  14 gates on 7 partition nets at cumulative ratios of 203 to 236, as before, and 2
+  gates on one top net at 202.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r20
+     - top-e9
+     - top-r21
+   * - sign-off
+     - FAIL (electrical)
+     - PASS
+     - PASS
+   * - worst capacitance, slow corner (fF)
+     - 601.9 of 600
+     - 268.3 of 300
+     - 264.2 of 300
+   * - setup, hold (ns)
+     - +0.129, +0.031
+     - +0.119, +0.031
+     - +0.112, +0.019
+   * - flat timing setup, hold (ns)
+     - +0.1295, +0.016
+     - +0.1195, +0.015
+     - +0.112, +0.009
+   * - port skew lane_clk, axil_clk, fb_clk (ns)
+     - 0.429, 0.431, 0.017
+     - 0.431, 0.432, 0.018
+     - 0.458, 0.435, 0.014
+   * - clock pin slew, typical corner (ps)
+     - 102
+     - 102
+     - 123
+   * - power (mW), IR drop VDD (%)
+     - 162.7, 0.327
+     - 162.7, 0.328
+     - 162.7, 0.333
+   * - placed cells without fillers
+     - 17,859
+     - 17,852
+     - 17,874
+
+Top-r21 has less margin than top-r20 in hold, clock pin slew and port skew, all within
+their limits. Its clock tree and every later step differ from top-r20's, as described
+above, so the figures move from one clean run to the next by about this much.
+
+Not run or not judged:
+
+- The kit's antenna deck as issued was not run on the merged top GDS, only the stricter
+  copy above.
+- The release run did not build the hand-off views. ``make handoff`` ran afterwards on
+  the same build and read every view back (see the run table).

@@ -11,20 +11,11 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Merged and filled top layout](runs/hstx_top_merged.png)
 
-The latest release run, `make signoff` on an empty build folder at commit de7296e (runs
-lane_pair-r18 and top-r20), signed off the partition (SIGNOFF PASS with 28 checks,
-recorded, and with the release bars, 29) and missed at the top by one pin: sign-off
-failed `electrical` with output2537/X at 601.9 fF against its limit of 600 fF, in every
-mode at the slow corner. Every other check of the top passed, timing in every mode and
-corner (setup +0.129 ns, hold +0.031 ns), DRC and LVS of the merged, filled GDS among
-them, and so did every one of the project's own checks, flat timing included. Commit
-311f2fd makes the top's ECO size every driver within 10% of its slew or capacitance
-limit. One more ECO with it on top-r20's routed database (trial top-e9) gave SIGNOFF
-PASS at the top with 31 checks (worst capacitance 268.3 fF against 300, setup +0.119 ns,
-hold +0.031 ns), and the own checks on it passed (flat timing setup +0.1195 ns, hold
-+0.015 ns). No clean run has used that commit yet, so release 1.0 is not made, and the
-design is **not signed off as a whole** (see Release 1.0 below). The picture above is
-the merged, filled GDS of top-r20.
+Release 1.0 is `make signoff` on an empty build folder at commit 5152a22 (runs
+lane_pair-r19 and top-r21), followed by the release bars on each level in the same
+build. Both levels gave SIGNOFF PASS, with and without the release bars, and every one
+of the project's own checks passed on the same build. The picture above is the merged,
+filled GDS of top-r21.
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
@@ -36,8 +27,8 @@ mismatch for each descriptor table in the MBIST controller (top setup, review ro
 
 ## Targets
 
-Figures come from the release run at commit de7296e (lane_pair-r18, which repeats
-lane_pair-r15's figures, and top-r20): the sign-off command's, recorded in
+Figures come from the release run at commit 5152a22 (lane_pair-r19, which repeats
+lane_pair-r15's figures, and top-r21): the sign-off command's, recorded in
 runs/signoff.csv, and the project's own checks in the same `make signoff`. In that run
 the four-state simulation, scan shift through all 25 chains, MBIST with SDF delays and
 flat timing passed on the final netlists of both levels. Runs are recorded in
@@ -47,61 +38,69 @@ flat timing passed on the final netlists of both levels. Runs are recorded in
 |---|---|---|---|---|
 | Video accepted without resends | at least 15 of 16 cycles (93.75%) | 94.03% on the worst line length, acknowledgments at the specified 388 cycles | bench test=workload | met |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r18 sign-off | met |
-| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r18 sign-off | met |
-| Setup, slow corner, top | as above | +0.129 ns (func, mbist) | top-r20 sign-off | met |
-| Hold, top | as above | +0.031 ns | top-r20 sign-off | met |
-| Slew, capacitance, fanout | the cells' limits | partition met; top: one pin over, output2537/X at 601.9 fF against 600 fF at the slow corner in every mode, slew and fanout met; met after the ECO of 311f2fd (trial top-e9, worst 268.3 fF against 300) | lane_pair-r18, top-r20 sign-off | not met at the top in the release run |
-| Flat timing across the hierarchy | every mode, slow and fast | setup +0.1295 ns (func, mbist) at the slow corner, hold +0.016 ns at the fast corner, +0.158 ns across a partition boundary | `make flat-timing` on top-r20 and lane_pair-r18 | met |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 102 ps, skew 0.429 ns (lane_clk), 0.431 ns (axil_clk), 0.017 ns (fb_clk) | lane_pair-r18, top-r20 sign-off | met |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r20 sign-off | met |
-| Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r18, `make lane_pair-physical` | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r20 | met |
-| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r18 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.29% (VSS) at the workload's power (162.7 mW with the four partitions), six taps a rail on TopMetal2 | top-r20 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 nets in the partition and 3 top nets in top-r17 (see Open) | lane_pair-r18, top-r20 sign-off | met by sign-off, see Open |
-| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r18 and top-r20 | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r18 and top-r20 | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r18, top-r20 sign-off | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r18, top-r20 sign-off | met |
-| Size | about 78,000 placed cells, 18 SRAMs | 89,783 placed cells and 18 SRAMs (see below) | lane_pair-r18, top-r20 | reported |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r19 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r19 sign-off | met |
+| Setup, slow corner, top | as above | +0.112 ns (func, mbist) | top-r21 sign-off | met |
+| Hold, top | as above | +0.019 ns at the fast corner, +0.049 ns at the slow corner | top-r21 sign-off | met |
+| Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst capacitance is 264.2 fF against 300 (hold6303/X) and the worst slew 2.315 ns against 2.507 (_7909_/B), both at the slow corner | lane_pair-r19, top-r21 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.112 ns (func, mbist) at the slow corner, hold +0.009 ns at the fast corner, +0.127 ns of hold across a partition boundary | `make flat-timing` on top-r21 and lane_pair-r19 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 123 ps, skew 0.458 ns (lane_clk), 0.435 ns (axil_clk), 0.014 ns (fb_clk) | lane_pair-r19, top-r21 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r21 sign-off | met |
+| Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r19, `make lane_pair-physical` | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r21 | met |
+| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r19 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.30% (VSS) at the workload's power (162.7 mW with the four partitions), six taps a rail on TopMetal2 | top-r21 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 partition nets and 1 top net on the release GDS (see Open) | lane_pair-r19, top-r21 sign-off | met by sign-off, see Open |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r19 and top-r21 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r19 and top-r21 | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r19, top-r21 sign-off | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r19, top-r21 sign-off | met |
+| Size | about 78,000 placed cells, 18 SRAMs | 89,798 placed cells and 18 SRAMs (see below) | lane_pair-r19, top-r21 | reported |
 
 Cell counts, standard cells without fillers:
 
 | Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
 |---|---|---|---|
 | hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,981 | 1,496, 447, 195, 450, 1,903, 3,699 |
-| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,859 | 691, 2,360, 1,667, 950, 1,586, 1,483 |
+| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,874 | 691, 2,351, 1,688, 950, 1,586, 1,483 |
 
 Synthesized counts are from sign-off's size check, placed counts from the routed
-databases read with odb (lane_pair-r18, top-r20), and the clock tree counts from
+databases read with odb (lane_pair-r19, top-r21), and the clock tree counts from
 `make *-physical`. Ties are counted among the placed cells because every flop of the
 kit has a reset pin and a flop without a reset takes a tie cell. The placed total is
-4 x 17,981 + 17,859.
+4 x 17,981 + 17,874.
 
 ## Release 1.0
 
-Release 1.0 is not made. A release is `make signoff` from a clean checkout at one commit,
-followed by the release bars on each level. The fifth attempt (commit de7296e) is the
-latest such run. Its partition passes with and without the release bars, and its top
-failed sign-off on one pin over its capacitance limit by 1.9 fF (see above and
-runs/release.rst). The checklist below was read on that run's merged, filled GDS and
-databases.
+Release 1.0 is commit 5152a22. Its release run was `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` in a fresh clone with an empty build folder,
+which made lane_pair-r19 and top-r21 and passed (SIGNOFF PASS with 28 checks at the
+partition and 30 at the top, recorded in runs/signoff.csv, and every own check), and
+then `signoff run --release` on each level in the same build: SIGNOFF PASS with 29
+checks at the partition and 31 at the top (runs/release.rst, sixth attempt). Later
+commits add only this run's records and documents.
 
-| Item | Requirement | Release run (top-r20 with lane_pair-r18) | Run |
+The release contains the RTL, testbench and models, the constraints by mode, the flow
+scripts of both levels with their ECO stages, and the sign-off configurations. The
+signed-off databases, the partition's filled GDS, the merged and filled top GDS and the
+hand-off views are rebuilt from it by `make signoff` and `make handoff`; none is
+committed. What it leaves open is listed under Open below. The checklist was read on
+the release build's merged, filled GDS and databases.
+
+| Item | Requirement | Release run (top-r21 with lane_pair-r19) | Run |
 |---|---|---|---|
-| Antenna | no violation | 0 by sign-off's antenna check at both levels; the stricter deck was last run on top-r17 (7 partition nets and 3 top nets) | top-r20 and lane_pair-r18 sign-off |
-| Fill and density | the kit's density rules | pass on the merged GDS and the partition's GDS | top-r20 and lane_pair-r18 sign-off |
+| Antenna | no violation | 0 by sign-off's antenna check at both levels; the stricter deck on the merged GDS marks 14 gates on 7 partition nets (ratios 203 to 236) and 2 gates on 1 top net (202), see Open | top-r21 and lane_pair-r19 sign-off; stricter deck on top-r21's GDS |
+| Fill and density | the kit's density rules | pass on the merged GDS and the partition's GDS | top-r21 and lane_pair-r19 sign-off |
 | Decap share | at least 5% of cell area | 6.00% at each level | `make *-physical` |
 | Spare-cell distance | at most 150 um | 119.6 um (partition), 122.5 um (top) | `make *-physical` |
-| DRC, merged GDS with fill | clean, no waiver | clean (main deck with density, 590 rules; the partition inside with its extra rules in its own run) | top-r20 and lane_pair-r18 sign-off |
-| LVS | clean, no waiver | clean at both levels, the top against the partition views (194,371 instances, 15,736 nets, 1,115 ports) | top-r20 and lane_pair-r18 sign-off |
-| Outline | 2:1 | 3,674.16 x 1,837.08 um | top-r20 sign-off |
+| DRC, merged GDS with fill | clean, no waiver | clean (main deck with density, 590 rules; the partition inside with its extra rules, 862 rules, in its own run) | top-r21 and lane_pair-r19 sign-off |
+| LVS | clean, no waiver | clean at both levels, the top against the partition views (194,408 instances, 15,730 nets, 1,115 ports) | top-r21 and lane_pair-r19 sign-off |
+| Outline | 2:1 | 3,674.16 x 1,837.08 um | top-r21 sign-off |
 | Channels | at most 40 um | 39.84 um | `make top-physical` |
 | Pin edges | by interface | every pin group on its edge | `check_floorplan.py` in CI on the placed top (26 of 26 passed) |
 | Routing layers | partition Metal1 to Metal5, top adds TopMetal2 | pass | sign-off routing check, both levels |
-| Static IR drop | 2% at 1.25 times the peak workload, the levels' drops added | worst rails 0.050% (partition) plus 0.33% (top) at the workload, 0.377%; scaled by 1.25, since a static drop is linear in the current, 0.47% | lane_pair-r18, top-r20 sign-off |
-| Supply taps | six a rail on TopMetal2, three north and three south | six a rail, given to sign-off as power sources | top-r20 sign-off |
+| Static IR drop | 2% at 1.25 times the peak workload, the levels' drops added | VDD 0.025% + 0.333% = 0.358%, VSS 0.050% + 0.297% = 0.347% at the workload; scaled by 1.25, since a static drop is linear in the current, 0.45% at worst | lane_pair-r19, top-r21 sign-off |
+| Supply taps | six a rail on TopMetal2, three north and three south | six a rail, given to sign-off as power sources | top-r21 sign-off |
 
 ## What is closed and what is open
 
@@ -117,16 +116,17 @@ Closed:
   specification's acknowledgment delay on its line lengths, and a resend with a full
   buffer that closes the packet under way. Design, bench, coverage and mutants pass at
   both levels in CI; hstx_axil_regs is back in the mutation draw.
+- Release 1.0: one `make signoff` from a fresh clone at commit 5152a22 signed off both
+  levels (lane_pair-r19 and top-r21), with and without the release bars, and every own
+  check passed on the same build. It took 4 h 4 min on this machine, 2 h 42 min of
+  it in the top's route stage (runs/release.rst).
 - The partition from a clean checkout to a signed-off, filled GDS in `make signoff`,
-  five times, most recently at commit de7296e (lane_pair-r18), each with SIGNOFF PASS
+  six times, most recently at commit 5152a22 (lane_pair-r19), each with SIGNOFF PASS
   (28 checks, recorded) and SIGNOFF PASS with the release bars (29 checks). The runs
   since lane_pair-r15 give the same figures.
-- The top from a clean checkout in the same run (top-r20): every sign-off check but
-  `electrical` passes, timing in every mode and corner among them, after the ECO's
-  delay cell step (commit f939db9) closed the hold endpoint of top-r18. The parts of
-  that run add up to about three hours for a whole `make signoff` on this machine
-  (runs/release.rst).
-- The project's own checks on top-r20 and lane_pair-r18: the four-state simulation,
+- The top's sizing-only ECO sizes every driver within 10% of its slew or capacitance
+  limit (commit 311f2fd), which closed the one pin over its limit in top-r20.
+- The project's own checks on top-r21 and lane_pair-r19: the four-state simulation,
   scan shift through all 25 chains and MBIST with SDF delays, flat timing in every mode
   at both corners, and the physical checks of both levels.
 - The ECO's reading of the AXI read data paths, 1.3 ns worse than sign-off's, is traced
@@ -161,8 +161,9 @@ Closed:
   the tracker's window paths. Sign-off of the result passes every check.
 - `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at three
   corners, netlists with and without physical cells, SPEF, SDC by mode) and reads each
-  back; it passed on lane_pair-r15 and top-r17, a few minutes a level. doc/integration.rst gives
-  the chip team the pins, budgets, resets, test and power.
+  back; it passed on the release build (lane_pair-r19 and top-r21), a few minutes a
+  level. doc/integration.rst gives the chip team the pins, budgets, resets, test and
+  power, with the release run's figures.
 - Each video slice has its own copy of the take flag and the skid buffer's read pointer,
   which removed the -2.15 ns slot fan-out of top-r7.
 - The shift constraints give the pass-through ports and the chain ends a budget from the
@@ -183,29 +184,24 @@ Closed:
 
 Open:
 
-- Release 1.0. No single `make signoff` from a clean checkout has yet passed at both
-  levels. The fifth attempt (commit de7296e) signed off the partition again
-  (lane_pair-r18) and passed every own check, but sign-off of its top (top-r20) failed
-  `electrical` on output2537/X, 601.9 fF against 600 fF, which the second ECO round's
-  rerouting had pushed over the limit. The ECO's fix (commit 311f2fd)
-  passed every sign-off check on that database as trial top-e9 and waits for the next
-  clean run, which this machine should finish in about three hours.
-- The top's route stage still spends most of its time in single-worker guides tiles
-  iterations at the descriptor macros' pin edges (up to 26 minutes in one iteration of
-  top-r20), where the strip's long nets cross the macros on Metal5. It now takes about
-  an hour in all, so this no longer holds up a release run.
+- The top's route stage spends most of its time in single-worker guides tiles
+  iterations at the descriptor macros' pin edges, where the strip's long nets cross the
+  macros on Metal5. It took 67 minutes in top-r20 and 2 h 42 min in top-r21 on the same
+  inputs, since the databases part after the clock tree stage and the router then
+  takes a different course (runs/release.rst). A whole `make signoff` took 4 h 4 min
+  in the release run.
 - A stricter reading of the kit's antenna deck, in which each metal level counts only
   the diodes that it already reaches, marks 7 nets into the SRAM input pins of the
   partition (14 gates inside the macros) at cumulative ratios of 203 to 236 against the
-  deck's 200, and on the merged top GDS of top-r17 also 8 gates on 3 of the top's own
-  nets in the strip, near (1,541, 1,808 to 1,820), (1,188, 1,774) and (472, 1,638) um.
+  deck's 200. On the merged GDS of the release run (top-r21) it also marks 2 gates on
+  one of the top's own nets in the strip, at a ratio of 202 near (1,258, 1,733) um.
   Sign-off's antenna check passes them, and the kit's deck as issued passed the
   partition's nets (lane_pair-r14). No diode was added.
 - The top's ECO cannot judge setup towards the divided AXI clocks, since with its
   three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
-- The placed total is 89,783 cells (top-r20) against the planned 78,000. Hold buffers (2,360 at
-  the top), ties, spares, diodes and decap make up the difference; the logic is at full
+- The placed total is 89,798 cells (top-r21) against the planned 78,000. Hold buffers
+  (2,351 at the top), ties, spares, diodes and decap make up the difference; the logic is at full
   size.
 - Mutants: the macro fault runs and the proofs are not read by the sign-off command,
   which still counts 97, 26, 106 and 107 as survivors, and the extra benches do not
@@ -217,9 +213,9 @@ Open:
 - Bench weaknesses: no run fills the buffer in the middle of a packet except the resend
   case, so the beat limit rests on that case and the protocol model; the general
   checker does not judge the 16-cycle close.
-- doc/integration.rst gives pin positions and mean clock arrivals from top-r18 and its
-  timing, power and IR figures from top-r17. They were not read again on top-r20, whose
-  sign-off figures are in the table above.
+- Flat timing of the release build holds at the fast corner by +0.009 ns, from the
+  input vid_tdata[122] to its skid buffer register, where sign-off of the top alone
+  reads +0.019 ns. The margin is met but thin.
 
 ## Use
 
@@ -238,12 +234,13 @@ d9df116.
 the views of the partition after its ECO), runs the sign-off command on each level in
 full with the flags in SIGNOFF_FLAGS (`--record` for a run that writes runs/signoff.csv),
 and then the project's own checks on the final netlists and databases. `make release`
-then applies the release bars on the same build. In the fifth release attempt (commit
-de7296e) the partition took 25 minutes to its filled GDS and 11 minutes for its ECO
-and views, and its sign-off 15 minutes beside the top. The top took 5 minutes to global
-route, 67 minutes in the route stage with its antenna loop, 38 minutes for the final
-report, ECO and fill, and 20 minutes for its sign-off, and the own checks followed in
-11 minutes.
+then applies the release bars on the same build. In the release run (commit 5152a22)
+the partition took 16 minutes to its routed GDS and 14 minutes for its ECO, views and
+fill, and its sign-off 17 minutes beside the top. The top took 7 minutes to global
+route, 2 h 42 min in the route stage with its antenna loop (67 minutes in the fifth
+attempt on the same inputs), 16 minutes for the final report, ECO and fill, and 17
+minutes for its sign-off, and the own checks followed in 11 minutes: 4 h 4 min in all.
+`make handoff` then took 3 minutes for both levels.
 
 | Target | What it does |
 |---|---|
