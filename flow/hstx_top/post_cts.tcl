@@ -435,7 +435,10 @@ foreach bterm [$block getBTerms] {
     lappend registers {*}[port_registers $net 0 out]
   }
 }
-set registers [lsort -unique $registers]
+# Sorted by name: the Tcl handles of database objects hold their addresses, and an order
+# taken from those changed the buffers inserted below from one clone of the repository to
+# the next.
+set registers [lmap name [lsort -unique [lmap inst $registers {$inst getName}]] {$block findInst $name}]
 
 set port_early 0.3
 set delayed 0
