@@ -80,6 +80,9 @@ module hstx_tb;
   // The resets start high and fall 1 ns later, ahead of the first clock edge. Without that
   // falling edge, flops with an asynchronous reset keep their power-up state until the first
   // clock edge, and a netlist run that starts them at random reads checks on that state.
+  // The inner reset nets come from registers (synchronisers, run registers) that can also
+  // start low and so never fall. The bench therefore starts in scan mode, where each of
+  // them follows its pin, and leaves scan mode once the pins have fallen.
   logic lane_rst_n = 1'b1;
   logic por_rst_n = 1'b1;
   logic fb_rst_n = 1'b1;
@@ -136,7 +139,7 @@ module hstx_tb;
   logic s_axil_rready = 1'b0;
   logic [143:0] fb_in = '0;
   logic [143:0] fb_out;
-  logic scan_mode = 1'b0;
+  logic scan_mode = 1'b1;
   logic scan_en = 1'b0;
   logic [15:0] scan_out_pair;
   logic mbist_mode = 1'b0;
@@ -221,8 +224,15 @@ module hstx_tb;
   drive_t drive = '0;
   event drive_changed;
 
+  // POWER-UP
   initial begin
+    drive.scan_mode = 1'b1;
     #1.0;
+    -> drive_changed;
+    #1.0;
+    if (lane_period / 2.0 <= 2.0)
+      fail($sformatf("lane period %0.3f ns leaves no time for the power-up reset", lane_period));
+    drive.scan_mode = 1'b0;
     -> drive_changed;
   end
 
