@@ -89,6 +89,102 @@ foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
   }
 }
 
+# REGISTER TREE
+# The tree builder hangs the partitions' clock pins, the clock gates and the descriptor
+# macros on a tree of their own beside the register tree, and balances each gate and
+# macro against the registers with a chain of delay buffers, 22 stages ahead of a
+# descriptor macro in run top-r21. A path between two such branches shares no clock
+# buffer, so all of its latency is uncommon and derated. The register tree is every
+# buffered lane clock net with registers and no partition pin below it.
+set block [ord::get_db_block]
+set ::clock_fanout 8
+set clock_fanout $::clock_fanout
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [clock_loads $net] {
+    if {![string match clkload* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc tree_census {net} {
+  set partitions 0
+  set registers 0
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq "hstx_lane_pair"} {
+      incr partitions
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      incr registers
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lassign [tree_census [$output getNet]] below_partitions below_registers
+        incr partitions $below_partitions
+        incr registers $below_registers
+        dict set ::lane_tree [[$output getNet] getName] $output
+        if {$below_partitions == 0 && $below_registers > 0} {
+          dict set ::register_tree [[$output getNet] getName] $output
+        }
+      }
+    }
+  }
+  return [list $partitions $registers]
+}
+
+proc find_register_tree {} {
+  set ::register_tree [dict create]
+  set ::lane_tree [dict create]
+  tree_census [[[ord::get_db_block] findBTerm lane_clk] getNet]
+  return [dict size $::register_tree]
+}
+
+# A branch left without loads is taken out up to the first shared net, with the tree
+# builder's dummy loads on it.
+proc prune_branch {net} {
+  while {[llength [tree_loads $net]] == 0} {
+    foreach iterm [clock_loads $net] {
+      delete_instance [get_cells [[$iterm getInst] getName]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    $input disconnect
+    delete_instance [get_cells [$driver getName]]
+    set net $upstream
+  }
+}
+
+proc buffer_loads {net loads name} {
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $loads {
+    set x [expr {$x + [iterm_x $iterm]}]
+    set y [expr {$y + [iterm_y $iterm]}]
+    lappend pins [sta::find_pin [$iterm getName]]
+  }
+  set x [ord::dbu_to_microns [expr {$x / [llength $loads]}]]
+  set y [ord::dbu_to_microns [expr {$y / [llength $loads]}]]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    -location [list $x $y] -buffer_name $name
+  [[lindex $loads 0] getNet] setSigType CLOCK
+}
+
+utl::info FLW 969 "[find_register_tree] nets in the lane register tree"
+
 # AXI BRANCH BALANCE
 # The gate's clock input is taken from the ungated lane tree at the point whose arrival
 # puts the mean AXI register arrival on the mean lane register arrival, so that both
@@ -99,7 +195,7 @@ proc register_arrivals {clock_name} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
+    if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
       continue
     }
     set pin [sta::find_pin "[$inst getName]/CLK"]
@@ -125,27 +221,6 @@ set gate_clock [$gate findITerm CLK]
 set gate_arrival [get_property [sta::find_pin [$gate_clock getName]] arrival_max_rise]
 set target [expr {$lane_mean - ($axil_mean - $gate_arrival)}]
 
-proc ungated_lane_net {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "lane_clk"} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 # A point up to 1.2 mm away is reached through buffers 300 um apart, each counted at
 # 0.14 ns.
 set ::feed_step 300
@@ -156,37 +231,34 @@ proc feed_stages {iterm gate_clock} {
   return [expr {int($distance / ($::feed_step * [[ord::get_db_block] getDefUnits]))}]
 }
 
-proc nearest_lane_point {gate_clock target} {
+proc nearest_lane_point {gate_clock target points} {
   set best ""
   set best_error 1e9
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq [$gate_clock getNet]} {
+  foreach name [dict keys $points] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq [$gate_clock getNet] || [llength [tree_loads $net]] >= $::clock_fanout} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] || ![ungated_lane_net $net]} {
-        continue
-      }
-      set stages [feed_stages $iterm $gate_clock]
-      if {$stages > 4} {
-        continue
-      }
-      set pin [sta::find_pin [$iterm getName]]
-      set arrival [expr {[get_property $pin arrival_max_rise] + $::feed_stage_delay * $stages}]
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $best_error} {
-        set best $iterm
-        set best_error $error
-      }
+    set iterm [dict get $points $name]
+    set stages [feed_stages $iterm $gate_clock]
+    if {$stages > 4} {
+      continue
+    }
+    set arrival 0.0
+    foreach load [tree_loads $net] {
+      set arrival [expr {max($arrival, [get_property [sta::find_pin [$load getName]] arrival_max_rise])}]
+    }
+    set arrival [expr {$arrival + $::feed_stage_delay * $stages}]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $iterm
+      set best_error $error
     }
   }
   return $best
 }
 
-proc feed_gate {gate_clock driver feed} {
+proc feed_gate {gate_clock driver prefix} {
   set stages [feed_stages $driver $gate_clock]
   set gate_x [iterm_x $gate_clock]
   set gate_y [iterm_y $gate_clock]
@@ -198,7 +270,7 @@ proc feed_gate {gate_clock driver feed} {
     set x [ord::dbu_to_microns [expr {round($gate_x + $share * $dx)}]]
     set y [ord::dbu_to_microns [expr {round($gate_y + $share * $dy)}]]
     insert_buffer -net [[$load getNet] getName] -load_pins [sta::find_pin [$load getName]] \
-      -buffer_cell sg13g2_buf_16 -location [list $x $y] -buffer_name axil_feed_${feed}_$stage
+      -buffer_cell sg13g2_buf_16 -location [list $x $y] -buffer_name ${prefix}_$stage
     [$load getNet] setSigType CLOCK
     foreach iterm [[$load getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -212,7 +284,7 @@ proc feed_gate {gate_clock driver feed} {
 utl::info FLW 965 [format "lane registers at %.3f ns, AXI registers at %.3f ns, gate clock at %.3f ns" \
   $lane_mean $axil_mean $gate_arrival]
 foreach move {1 2 3} {
-  set driver [nearest_lane_point $gate_clock $target]
+  set driver [nearest_lane_point $gate_clock $target $::lane_tree]
   if {$driver eq ""} {
     break
   }
@@ -220,23 +292,9 @@ foreach move {1 2 3} {
   $gate_clock disconnect
   $gate_clock connect [$driver getNet]
 
-  # A branch left without loads is taken out up to the first shared net.
-  while {[llength [clock_loads $old_net]] == 0} {
-    set old_driver ""
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set old_driver [$iterm getInst]
-      }
-    }
-    if {$old_driver eq "" || ![string match sg13g2_buf_* [[$old_driver getMaster] getName]]} {
-      break
-    }
-    set upstream [[$old_driver findITerm A] getNet]
-    remove_buffers [$old_driver getName]
-    set old_net $upstream
-  }
+  prune_branch $old_net
   estimate_parasitics -placement
-  feed_gate $gate_clock $driver $move
+  feed_gate $gate_clock $driver axil_feed_$move
 
   estimate_parasitics -placement
   set axil_mean [mean [register_arrivals axil_clk]]
@@ -249,29 +307,99 @@ foreach move {1 2 3} {
   set target [expr {$target - $error}]
 }
 
+# DESCRIPTOR MACROS
+# Each macro's clock pins are driven by a buffer beside them, hung on the register tree
+# one level above the leaf net of the registers that drive its address, so the macro and
+# those registers share the tree down to the last stage. The chain is taken out.
+# The clock gates keep their chains. Fed from the register tree instead (trial top-e10),
+# they needed up to four feed buffers each, setup after the tree fell from -0.054 to
+# -0.121 ns, and the clock took 0.7 mW more at the slow corner.
+proc launch_register {net depth} {
+  if {$depth > 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        return [launch_register [$input getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return ""
+}
+
+find_register_tree
+set table_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
+set table_buffers 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $table_master} {
+    continue
+  }
+  set leaf_counts [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_ADDR* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register [launch_register [$iterm getNet] 0]
+    if {$register eq ""} {
+      continue
+    }
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL" && ![dict exists $::register_tree [$net getName]]} {
+      set driver ""
+      foreach driver_iterm [$net getITerms] {
+        if {[$driver_iterm isOutputSignal]} {
+          set driver [$driver_iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        set net "NULL"
+        break
+      }
+      set net [[$driver findITerm [expr {[string match *lgcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    if {$net ne "NULL"} {
+      dict incr leaf_counts [$net getName]
+    }
+  }
+  if {[dict size $leaf_counts] == 0} {
+    utl::error FLW 972 "no register tree net behind the address registers of [$inst getName]"
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_counts] 0]
+  set leaf_driver [dict get $::register_tree $leaf]
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} {
+      lappend clock_pins $iterm
+    }
+  }
+  set old_net [[lindex $clock_pins 0] getNet]
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  prune_branch $old_net
+  estimate_parasitics -placement
+  buffer_loads $parent $clock_pins table_clock_$table_buffers
+  incr table_buffers
+  utl::info FLW 973 "[$inst getName] clocked beside the leaf net $leaf of its address registers"
+}
+
 # CLOCK NETS OVER THE FANOUT LIMIT
 # The balancing chains that the tree builder puts at the root of a branch end on one
 # buffer that drives every subtree (20 loads on the AXI branch of run top-r7), above the
 # cells' fanout limit of 8. The loads are split into groups of at most 8 by position,
 # each behind a new buffer, so every subtree gains the same stage.
 set block [ord::get_db_block]
-set clock_fanout 8
 
-proc buffer_loads {net loads name} {
-  set x 0
-  set y 0
-  set pins {}
-  foreach iterm $loads {
-    set x [expr {$x + [iterm_x $iterm]}]
-    set y [expr {$y + [iterm_y $iterm]}]
-    lappend pins [sta::find_pin [$iterm getName]]
-  }
-  set x [ord::dbu_to_microns [expr {$x / [llength $loads]}]]
-  set y [ord::dbu_to_microns [expr {$y / [llength $loads]}]]
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -load_pins $pins \
-    -location [list $x $y] -buffer_name $name
-  [[lindex $loads 0] getNet] setSigType CLOCK
-}
 
 set split 0
 foreach net [$block getNets] {
