@@ -310,13 +310,29 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# HOLD AT EVERY CORNER
+# The repair above runs after the sizing, on all three corners that sign-off reads. Each
+# corner's worst hold is printed, since the macros' hold times are largest at the slow
+# corner while most registers bind at the fast one.
+proc worst_hold {scene} {
+  set path [lindex [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] 0]
+  if {$path eq ""} {
+    utl::error FLW 975 "no hold path at the $scene corner"
+  }
+  return [get_property $path slack]
+}
+foreach scene [sta::scenes] {
+  puts "ECO: hold at the $scene corner after the repair [format %.3f [worst_hold $scene]] ns"
+}
+
 # HOLD LEFT BY THE REPAIR
 # repair_timing -hold can give up on an endpoint (RSZ-0064). In run top-r18 it left
 # u_host.entry_seq[0][8]/D at -0.005 ns with 6.3 ns of setup slack, and sign-off failed
-# hold there by 6 ps. A delay cell at such an endpoint's pin mends it. The endpoints are
-# listed first, since the timing paths are stale once a cell is inserted.
+# hold there by 6 ps. A delay cell at each endpoint still inside the margin at any
+# corner mends it. The endpoints are listed first, since the timing paths are stale once
+# a cell is inserted.
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
   lappend hold_pins [list [get_full_name [$path_end pin]] [$path_end slack]]
 }
 set hold_cells 0
@@ -425,4 +441,15 @@ report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_af
 report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_after_hold_$::env(ECO_ROUND).rpt
 report_worst_slack -max
 report_worst_slack -min
+
+# JUDGED AFTER ROUTING
+# Each corner's worst hold on the rerouted nets goes to a file, and the make target runs
+# another round while one of them lies under ECO_HOLD_FLOOR.
+set judged [open $::env(RESULTS_DIR)/eco_hold_$::env(ECO_ROUND).txt w]
+foreach scene [sta::scenes] {
+  set slack [worst_hold $scene]
+  puts "ECO: hold at the $scene corner after routing [format %.3f $slack] ns"
+  puts $judged "$scene $slack"
+}
+close $judged
 puts "ECO FINISHED"

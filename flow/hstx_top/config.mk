@@ -177,8 +177,11 @@ export USE_FILL = 1
 # keeps 0.15 ns and a second round follows. Clock pins are held 10 ps inside sign-off's
 # 150 ps at the typical corner.
 export ECO_SETUP_MARGIN = 0.15
-export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_SLEW_PS = 140
+# Two clean builds of the same sources read the worst slow-corner hold 0.073 ns apart at
+# sign-off (+0.049 and -0.024 ns, the second at a descriptor macro's address pin), so
+# hold is repaired to 0.08 ns at every corner.
+export ECO_HOLD_MARGIN = 0.08
 # Hold towards the divided AXI clock is left to sign-off in the ECO (see eco.tcl).
 export ECO_HOLD_UNREAD_CLOCKS = axil_clk s_axil_aclk
 # repair_design's new buffers were routed far from their loads in the first round of

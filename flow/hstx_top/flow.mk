@@ -43,12 +43,26 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/hstx_top/eco
 TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco CORNERS="slow fast typ"
 TOP_ECO_ROUNDS = 2
 
+# JUDGED ROUNDS
+# Two rounds always run, and up to two more while hold after a round's rerouting lies
+# under the floor at any corner. The ECO read +0.06 ns where sign-off read +0.019 ns in
+# run top-r21, so the floor is 0.05 ns.
+TOP_ECO_MAX_ROUNDS = 4
+TOP_ECO_HOLD_FLOOR = 0.05
+
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
-	for round in $$(seq $(TOP_ECO_ROUNDS)); do \
+	rm -f $(TOP_ECO_RESULTS)/eco_hold_*.txt
+	for round in $$(seq $(TOP_ECO_MAX_ROUNDS)); do \
+	  if [ $$round -gt $(TOP_ECO_ROUNDS) ]; then \
+	    judged=$(TOP_ECO_RESULTS)/eco_hold_$$((round - 1)).txt; \
+	    test -s $$judged || { echo "top-eco: $$judged is missing"; exit 1; }; \
+	    awk -v floor=$(TOP_ECO_HOLD_FLOOR) '$$2 < floor { low = 1 } END { exit low }' $$judged && break; \
+	    echo "top-eco: hold under $(TOP_ECO_HOLD_FLOOR) ns after round $$((round - 1)): $$(tr '\n' ' ' < $$judged)"; \
+	  fi; \
 	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
 	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round ECO_ROUND=$$round || exit 1; \
 	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round || exit 1; \
