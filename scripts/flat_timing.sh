@@ -115,34 +115,42 @@ wait
 # RESULTS
 # A session passes only when it finished, printed its figures and every slack is met.
 field() {
-  sed -n "s/^flat_timing: $1 .*\b$2=\([^ ]*\).*/\1/p" "$3" | head -1
+  sed -n "s/^flat_timing: $1 check=$2 .*\b$3=\([^ ]*\).*/\1/p" "$4" | head -1
+}
+
+# Setup at the slow corner, hold at both.
+checks_at() {
+  [ $1 = slow ] && echo setup hold || echo hold
 }
 
 failed=0
 printf "%-6s %-5s %-6s %10s %12s %10s %8s  %s\n" mode corner check "WNS (ns)" "TNS (ns)" boundary seconds result
+judged=0
 for mode in $modes; do
   for corner in $corners; do
     reports=$work/$level/$mode/$corner
     log=$reports/sta.log
-    check=$([ $corner = slow ] && echo setup || echo hold)
-    status=$(cat "$reports/status" 2>/dev/null || echo none)
-    wns=$(field slack wns "$log")
-    tns=$(field slack tns "$log")
-    edge=$(field boundary slack "$log")
-    result=PASS
-    reason=""
-    if [ "$status" != 0 ]; then
-      reason=$(grep -m1 "^Error" "$log" || echo "sta exited with status $status")
-    elif ! grep -q "^flat_timing: done" "$log"; then
-      reason="the session did not finish"
-    elif [ -z "$wns" ] || [ -z "$tns" ] || [ -z "$edge" ]; then
-      reason="figures not found in $log"
-    elif awk -v w="$wns" -v t="$tns" -v e="$edge" 'BEGIN { exit !(w < 0 || t < 0 || e < 0) }'; then
-      reason="negative slack"
-    fi
-    [ -n "$reason" ] && { result=FAIL; failed=$((failed + 1)); }
-    printf "%-6s %-5s %-6s %10s %12s %10s %8s  %s\n" $mode $corner $check "${wns:--}" "${tns:--}" \
-      "${edge:--}" "$(cat "$reports/seconds" 2>/dev/null || echo -)" "$result${reason:+ ($reason)}"
+    for check in $(checks_at $corner); do
+      judged=$((judged + 1))
+      status=$(cat "$reports/status" 2>/dev/null || echo none)
+      wns=$(field slack $check wns "$log")
+      tns=$(field slack $check tns "$log")
+      edge=$(field boundary $check slack "$log")
+      result=PASS
+      reason=""
+      if [ "$status" != 0 ]; then
+        reason=$(grep -m1 "^Error" "$log" || echo "sta exited with status $status")
+      elif ! grep -q "^flat_timing: done" "$log"; then
+        reason="the session did not finish"
+      elif [ -z "$wns" ] || [ -z "$tns" ] || [ -z "$edge" ]; then
+        reason="figures not found in $log"
+      elif awk -v w="$wns" -v t="$tns" -v e="$edge" 'BEGIN { exit !(w < 0 || t < 0 || e < 0) }'; then
+        reason="negative slack"
+      fi
+      [ -n "$reason" ] && { result=FAIL; failed=$((failed + 1)); }
+      printf "%-6s %-5s %-6s %10s %12s %10s %8s  %s\n" $mode $corner $check "${wns:--}" "${tns:--}" \
+        "${edge:--}" "$(cat "$reports/seconds" 2>/dev/null || echo -)" "$result${reason:+ ($reason)}"
+    done
   done
 done
 
@@ -169,5 +177,5 @@ if [ $failed -eq 0 ] && [ $missing -eq 0 ]; then
   echo "flat_timing: PASS"
   exit 0
 fi
-echo "flat_timing: FAIL ($failed of $(( $(echo $modes | wc -w) * 2 )) sessions)"
+echo "flat_timing: FAIL ($failed of $judged checks)"
 exit 1

@@ -191,25 +191,6 @@ if {[llength $unclocked]} {
   error "[llength $unclocked] registers have no clock, see $reports/unclocked.rpt"
 }
 
-# SLACK
-if {$corner eq "slow"} {
-  set check setup
-  set delay max
-} else {
-  set check hold
-  set delay min
-}
-set worst [worst_slack -$delay]
-set total [total_negative_slack -$delay]
-if {$worst > 1e20} {
-  error "no constrained $check path"
-}
-set violators [llength [find_timing_paths -path_delay $delay -slack_max 0 \
-                          -group_path_count 100000 -endpoint_path_count 1]]
-say slack check=$check wns=[format %.4f $worst] tns=[format %.4f $total] violators=$violators
-report_checks -path_delay $delay -group_path_count 20 -sort_by_slack \
-  -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 > $reports/$check.rpt
-
 # BOUNDARY PATHS
 # Path ends are freed by the next search, so each search is turned into
 # {slack from to} triples at once.
@@ -223,33 +204,51 @@ proc worst_paths {args} {
   return $found
 }
 
-# At the top a path crosses when it passes a pin of a partition copy. The partition alone
-# has its ports as the boundary.
-set path_report [list -path_delay $delay -group_path_count 10 -sort_by_slack \
-                   -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3]
-if {$level eq "top"} {
-  set boundary {}
-  foreach pin [get_pins [lmap copy $copies {string cat $copy/*}]] {
-    if {[get_name $pin] ne "lane_clk"} {
-      lappend boundary $pin
-    }
+# SLACK
+# Setup is judged at the slow corner and hold at both, since the descriptor macros' hold
+# times are largest at the slow corner.
+set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  if {$worst > 1e20} {
+    error "no constrained $check path"
   }
-  set crossing [worst_paths -path_delay $delay -through $boundary]
-  report_checks {*}$path_report -through $boundary > $reports/${check}_boundary.rpt
-} else {
-  set inputs [all_inputs -no_clocks]
-  set outputs [all_outputs]
-  set crossing [concat [worst_paths -path_delay $delay -from $inputs] \
-                       [worst_paths -path_delay $delay -to $outputs]]
-  report_checks {*}$path_report -from $inputs > $reports/${check}_boundary.rpt
-  report_checks {*}$path_report -to $outputs >> $reports/${check}_boundary.rpt
-}
-if {![llength $crossing]} {
-  error "no constrained $check path crosses the boundary"
-}
-foreach path [lrange [lsort -real -index 0 $crossing] 0 2] {
-  lassign $path slack start end
-  say boundary check=$check slack=[format %.4f $slack] from=$start to=$end
+  set violators [llength [find_timing_paths -path_delay $delay -slack_max 0 \
+                            -group_path_count 100000 -endpoint_path_count 1]]
+  say slack check=$check wns=[format %.4f $worst] tns=[format %.4f $total] violators=$violators
+  report_checks -path_delay $delay -group_path_count 20 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 > $reports/$check.rpt
+
+  # At the top a path crosses when it passes a pin of a partition copy. The partition alone
+  # has its ports as the boundary.
+  set path_report [list -path_delay $delay -group_path_count 10 -sort_by_slack \
+                     -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3]
+  if {$level eq "top"} {
+    set boundary {}
+    foreach pin [get_pins [lmap copy $copies {string cat $copy/*}]] {
+      if {[get_name $pin] ne "lane_clk"} {
+        lappend boundary $pin
+      }
+    }
+    set crossing [worst_paths -path_delay $delay -through $boundary]
+    report_checks {*}$path_report -through $boundary > $reports/${check}_boundary.rpt
+  } else {
+    set inputs [all_inputs -no_clocks]
+    set outputs [all_outputs]
+    set crossing [concat [worst_paths -path_delay $delay -from $inputs] \
+                         [worst_paths -path_delay $delay -to $outputs]]
+    report_checks {*}$path_report -from $inputs > $reports/${check}_boundary.rpt
+    report_checks {*}$path_report -to $outputs >> $reports/${check}_boundary.rpt
+  }
+  if {![llength $crossing]} {
+    error "no constrained $check path crosses the boundary"
+  }
+  foreach path [lrange [lsort -real -index 0 $crossing] 0 2] {
+    lassign $path slack start end
+    say boundary check=$check slack=[format %.4f $slack] from=$start to=$end
+  }
 }
 
 # CLOCK ARRIVAL AT THE PORT REGISTERS

@@ -80,7 +80,7 @@ expect() {
 # The unchanged inputs give the total negative slack that the clock case must fall below.
 flat reference
 reference_status=$?
-reference_tns=$(awk '$1 == "func" && $2 == "slow" { print $5; exit }' "$work/reference.log")
+reference_tns=$(awk '$1 == "func" && $2 == "slow" && $3 == "setup" { print $5; exit }' "$work/reference.log")
 echo "reference: $(grep -m1 '^func *slow' "$work/reference.log" || echo "no result") (exit $reference_status)"
 if ! [[ $reference_tns =~ ^-?[0-9.]+$ ]]; then
   echo "flat_timing_cases: the reference run gave no setup slack, so no case can be judged"
@@ -97,11 +97,26 @@ else
   flat tight_lane_clk --sdc func=tests/cases/flat_timing_tight_lane_clk.sdc
 fi
 run_status=$?
-tight_tns=$(awk '$1 == "func" && $2 == "slow" { print $5; exit }' "$work/tight_lane_clk.log")
+tight_tns=$(awk '$1 == "func" && $2 == "slow" && $3 == "setup" { print $5; exit }' "$work/tight_lane_clk.log")
 if [[ $tight_tns =~ ^-?[0-9.]+$ ]] && awk -v t="$tight_tns" -v r="$reference_tns" 'BEGIN { exit !(t < r) }'; then
   expect tight_lane_clk $run_status "slow +setup .*FAIL \(negative slack\)"
 else
   echo "case tight_lane_clk: FAIL (setup TNS '$tight_tns' is not below the reference $reference_tns)"
+  status=1
+fi
+
+# LOOSE HOLD
+# The slow corner's hold row must fail too, not only the fast corner's.
+if [ -n "$func_sdc" ]; then
+  FLAT_BASE_SDC=$func_sdc flat hold_lane_clk --sdc func=tests/cases/flat_timing_hold_lane_clk.sdc
+else
+  flat hold_lane_clk --sdc func=tests/cases/flat_timing_hold_lane_clk.sdc
+fi
+run_status=$?
+if grep -qE "^func +fast +hold .*FAIL \(negative slack\)" "$work/hold_lane_clk.log"; then
+  expect hold_lane_clk $run_status "func +slow +hold .*FAIL \(negative slack\)"
+else
+  echo "case hold_lane_clk: FAIL (the fast corner's hold row did not fail either, see $work/hold_lane_clk.log)"
   status=1
 fi
 
