@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench model lock function early lane_pair-gate signoff release layout-image mutant-proofs clean
+.PHONY: ci bench model lock function early lane_pair-gate signoff release manifest layout-image mutant-proofs clean
 
 # FLOW FRAGMENTS
 -include flow/hstx_lane_pair/flow.mk
@@ -39,7 +39,7 @@ early: lane_pair-place top-synth
 	signoff run signoff/hstx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
-ci: function lane_pair-gate lane_pair-check lane_pair-abstract early top-check xcheck scan-shift
+ci: function lane_pair-gate lane_pair-check lane_pair-abstract early top-check xcheck scan-shift release-manifest-cases
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the top on the routed partition's views, then
@@ -84,6 +84,14 @@ release:
 	wait $$pair || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/release_hstx_lane_pair.log; \
 	exit $$status
+
+# RELEASE MANIFEST
+# Digests of each level's final netlists, DEF, filled GDS, base layers and hand-off views,
+# after make signoff and make handoff. Two builds of one commit must give the same file.
+MANIFEST ?= build/release_manifest.txt
+
+manifest:
+	$(PYTHON) scripts/release_manifest.py write build $(MANIFEST)
 
 # LAYOUT PICTURE
 # The README's picture of the merged, filled top GDS.

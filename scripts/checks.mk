@@ -186,3 +186,10 @@ FILL_WORK = build/fill
 fill-gds-check:
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "fill-gds-check: no KLayout Python, set PYTHON_EXE"; exit 1; }
 	$(KLAYOUT_PYTHON) tests/cases/fill_gds_cases.py --work $(FILL_WORK)/cases
+
+# RELEASE MANIFEST
+# The cases run on a small stand-in build, so they need no flow run.
+.PHONY: release-manifest-cases
+
+release-manifest-cases:
+	bash tests/cases/release_manifest_cases.sh build/release_manifest/cases
