@@ -494,6 +494,36 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 315,513 with decap
      - `release.rst`
+   * - top-e10
+     - top, the tree stage on top-r21's placement with the clock gates and descriptor macros fed from the register tree (not kept)
+     - tree stage and its repair
+     - -0.121 (tree stage, before later repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top_tree.rst`
+   * - top-e11
+     - top, the tree stage on top-r21's placement with the descriptor macros on the register tree (commit c2c6acd)
+     - tree stage and its repair
+     - -0.054 (tree stage, before later repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top_tree.rst`
+   * - top-e12
+     - top, flow of 8421ca5 from synthesis on lane_pair-r19's views, in two clones at two paths
+     - global route, 0 overflow; detailed route under way at this record
+     - +0.260 (global route, own script)
+     - n/a
+     - +0.092 (fast, global route)
+     - 0
+     - n/a
+     - n/a
+     - `top_tree.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists

@@ -102,3 +102,25 @@ Flat timing and sign-off agree on that endpoint to the printed precision at the 
 corner (-0.001256 ns in sign-off). Hold across the partition boundaries passes with
 +0.155 ns.
 Flat timing was not run on trial top-e8.
+
+Hold at the slow corner
+-----------------------
+
+Each slow session now judges hold as well as setup, since the specification binds hold
+at the slow corner too. On the sign-off outputs of release 1.0 (top-r21 and
+lane_pair-r19), ``scripts/flat_timing.sh`` gave::
+
+    mode   corner check    WNS (ns)     TNS (ns)   boundary  seconds  result
+    func   slow  setup      0.1123       0.0000     0.3522       94  PASS
+    func   slow  hold       0.0139       0.0000     0.4612       94  PASS
+    func   fast  hold       0.0089       0.0000     0.1267       93  PASS
+    shift  slow  setup      9.4085       0.0000     9.4085       94  PASS
+    shift  slow  hold       0.0139       0.0000     0.4612       94  PASS
+    shift  fast  hold       0.0089       0.0000     0.1266       88  PASS
+    mbist  slow  setup      0.1123       0.0000     0.3522       92  PASS
+    mbist  slow  hold       0.0139       0.0000     0.4612       92  PASS
+    mbist  fast  hold       0.0089       0.0000     0.1267       95  PASS
+
+The new case in tests/cases/flat_timing_cases.sh adds 1 ns of hold uncertainty on
+lane_clk, and the slow corner's hold row then fails (func, -0.936 ns) beside the fast
+one's.

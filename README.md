@@ -15,7 +15,10 @@ Release 1.0 is `make signoff` on an empty build folder at commit 5152a22 (runs
 lane_pair-r19 and top-r21), followed by the release bars on each level in the same
 build. Both levels gave SIGNOFF PASS, with and without the release bars, and every one
 of the project's own checks passed on the same build. The picture above is the merged,
-filled GDS of top-r21.
+filled GDS of top-r21. A second clean build of the same sources failed at the top,
+because its tree stage depended on memory addresses (see Release 1.0). Release 1.0.1
+removes that cause and adds hold margin, but its release build has not been made yet,
+so every figure below is still release 1.0's.
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
@@ -55,9 +58,10 @@ flat timing passed on the final netlists of both levels. Runs are recorded in
 | Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r19 and top-r21 | met |
 | Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r19, top-r21 sign-off | met |
 | DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r19, top-r21 sign-off | met |
-| Size | about 78,000 placed cells, 18 SRAMs | 89,798 placed cells and 18 SRAMs (see below) | lane_pair-r19, top-r21 | reported |
+| Size | about 78,000 placed cells, 18 SRAMs (an estimate) | 47,978 placed logic cells (37,136 synthesized) and 18 SRAMs, below the estimate (see Size) | lane_pair-r19, top-r21 | reported |
 
-Cell counts, standard cells without fillers:
+Every standard cell without fillers, as placed after routing, for the integrator's
+area and power budgets (not a size figure, see Size):
 
 | Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
 |---|---|---|---|
@@ -80,6 +84,18 @@ then `signoff run --release` on each level in the same build: SIGNOFF PASS with 
 checks at the partition and 31 at the top (runs/release.rst, sixth attempt). Later
 commits add only this run's records and documents.
 
+A second clean build, `make signoff SIGNOFF_CORES=12` in a fresh clone of 944616b (which
+adds only records to 5152a22), did not repeat it. The partition gave SIGNOFF PASS with
+the figures of lane_pair-r19, and every own check passed, but the top failed three
+checks. Hold at the slow corner was -0.024 ns from u_tracker.mem_addr[5] to the low
+descriptor macro's A_ADDR[5], whose clock came through its own chain of 22 delay buffers
+from the port, the gate simulation failed lockstep at the first clock edge from random
+start seed 3, and the recorded count of excepted endpoints differed (2,856 against
+2,874). The top's databases had parted after the clock tree stage, since the tree
+step sorted the port registers by their database handles, whose text holds their
+addresses (runs/top_repeatability.rst). The gate simulation failure came from the
+bench's start state, not from the design (Release 1.0.1).
+
 The release contains the RTL, testbench and models, the constraints by mode, the flow
 scripts of both levels with their ECO stages, and the sign-off configurations. The
 signed-off databases, the partition's filled GDS, the merged and filled top GDS and the
@@ -101,6 +117,40 @@ the release build's merged, filled GDS and databases.
 | Routing layers | partition Metal1 to Metal5, top adds TopMetal2 | pass | sign-off routing check, both levels |
 | Static IR drop | 2% at 1.25 times the peak workload, the levels' drops added | VDD 0.025% + 0.333% = 0.358%, VSS 0.050% + 0.297% = 0.347% at the workload; scaled by 1.25, since a static drop is linear in the current, 0.45% at worst | lane_pair-r19, top-r21 sign-off |
 | Supply taps | six a rail on TopMetal2, three north and three south | six a rail, given to sign-off as power sources | top-r21 sign-off |
+
+## Release 1.0.1
+
+Release 1.0.1 keeps the RTL of release 1.0 and changes the flow, the bench and the
+checks. It is not released yet. Its release build, two clean builds at one commit with
+one manifest, and the release bars on the second are still to be run.
+
+| Change | Commit | Record |
+|---|---|---|
+| The tree step sorts the port registers by name. Three clones at three paths now give one tree database, where two clones gave two before. | d0c4c94 | runs/top_repeatability.rst |
+| The descriptor macros hang on the register tree, one level above the leaf of their address registers, in place of their own delay chains. At the tree step the read paths out of the macros gain 0.37 and 0.51 ns of setup and hold into them gets 0.08 and 0.14 ns of reconvergence credit. The clock gates keep their chains. | c2c6acd | runs/top_tree.rst |
+| The ECO judges hold at the slow, typical and fast corners after its sizing and again after rerouting, repairs the top to 0.08 ns (the spread of 0.073 ns between the two builds above), and runs up to two more rounds while hold after rerouting reads under 0.05 ns at any corner. | 8421ca5 | flow/hstx_top/flow.mk |
+| The bench powers up in scan mode while the resets fall, so every derived reset net falls whatever its start state. Seeds 20, 34 and 36 had failed on release 1.0's final netlist and seed 40 on its synthesized netlist; all ones and seeds 1 to 60 now pass on both. | 0692ba5 | commit message |
+| Flat timing judges hold at the slow corner as well as the fast one, with a bad-input case. | c80f3e3 | runs/flat_timing.rst |
+| `make manifest` writes digests of each level's final netlists, DEF, filled GDS, base layers and hand-off views, and its cases show a cell moved by one site. | ca3a6bf | scripts/release_manifest.py |
+
+## Size
+
+With LANE_FIFO_DEPTH at 32, the top of its accepted range, the logic is well below the
+plan's estimates of about 16,000 cells for the partition and 14,000 for the top. The
+plan's figures were estimates made before the first synthesis. Corrected to the
+measured logic, the planned size is about 48,000 placed logic cells and 18 SRAMs, not
+78,000.
+
+| Level | Planned | Synthesized | Placed logic |
+|---|---|---|---|
+| hstx_lane_pair, each of 4 | 16,000 | 7,614 | 9,756 |
+| hstx_top, own cells | 14,000 | 6,680 | 8,954 |
+| Total | 78,000 | 37,136 | 47,978 |
+
+Synthesized counts are the standard cells of the synthesized netlists (lane_pair-r19,
+top-r21). Placed logic is every standard cell of the placed database (3_place.odb of
+the same runs) less tie and spare cells, before the clock tree, hold repair, diodes and
+decap exist, read with odb. It includes the buffers of the flow's placement repair.
 
 ## What is closed and what is open
 
@@ -168,8 +218,12 @@ Closed:
   which removed the -2.15 ns slot fan-out of top-r7.
 - The shift constraints give the pass-through ports and the chain ends a budget from the
   pass-through registers as well, which removed the -1.51 ns output hold to scan_out_1.
-- The bench's resets fall after time zero, so that every asynchronous reset acts before
-  the first clock edge; the top's gatesim passes 24 of 24 on top-r17.
+- The bench's resets fall after time zero in scan mode, so that every asynchronous reset,
+  also those behind synchronisers, acts before the first clock edge. Gate simulation of
+  release 1.0's final and synthesized top netlists passes from all ones and from random
+  seeds 1 to 60.
+- The top's tree stage gives one database from clones at different paths
+  (runs/top_repeatability.rst).
 - Final-netlist checks on top-r17 and lane_pair-r15: the four-state simulation and the
   physical checks pass at both levels, the scan shift passes through all 25 chains with
   SDF delays at the slow corner, and the MBIST simulation with SDF delays passes with
@@ -200,9 +254,16 @@ Open:
 - The top's ECO cannot judge setup towards the divided AXI clocks, since with its
   three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
-- The placed total is 89,798 cells (top-r21) against the planned 78,000. Hold buffers
-  (2,351 at the top), ties, spares, diodes and decap make up the difference; the logic is at full
-  size.
+- Release 1.0.1 has not been built. Two clean builds at its commit, compared with
+  `make manifest`, and its release run with the release bars are still to be made, so
+  the repeatability of the stages after the tree step (hold repair, routing, ECO, fill)
+  is not shown yet, and the new tree and ECO margin have not been signed off.
+- The clock gates of the lane tree keep the tree builder's own delay chains from the
+  port, so a path between a gated register and an ungated one gets no reconvergence
+  credit (the two worst setup paths at the tree step are of that kind). Feeding the
+  gates from the register tree was tried (top-e10) and made setup and clock power worse
+  (runs/top_tree.rst).
+- The logic is below the plan's size estimate (see Size).
 - Mutants: the macro fault runs and the proofs are not read by the sign-off command,
   which still counts 97, 26, 106 and 107 as survivors, and the extra benches do not
   count at a release. The MBIST start and mode race of the interface description (a
