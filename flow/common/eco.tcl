@@ -314,8 +314,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # The repair above runs after the sizing, on all three corners that sign-off reads. Each
 # corner's worst hold is printed, since the macros' hold times are largest at the slow
 # corner while most registers bind at the fast one.
+# One path a group comes back, the asynchronous group's first, so they are sorted.
 proc worst_hold {scene} {
-  set path [lindex [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} {
     utl::error FLW 975 "no hold path at the $scene corner"
   }
