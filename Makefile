@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench model lock function early lane_pair-gate signoff release manifest layout-image mutant-proofs clean
+.PHONY: ci bench model lock function early lane_pair-gate signoff release manifest gatesim-seeds layout-image mutant-proofs clean
 
 # FLOW FRAGMENTS
 -include flow/hstx_lane_pair/flow.mk
@@ -73,6 +73,20 @@ signoff: lock
 # come out different.
 mutant-proofs:
 	bash scripts/mutant_proofs.sh build/mutant_proofs
+
+# MORE RANDOM STARTS
+# The final netlists' gate simulation, as the sign-off command built it in make signoff,
+# from seeds SEED_FIRST to SEED_LAST beyond the three that the command draws.
+SEED_FIRST ?= 4
+SEED_LAST ?= 23
+
+gatesim-seeds:
+	status=0; \
+	for level in hstx_lane_pair hstx_top; do \
+	  SEEDS_OUT=build/gatesim_seeds/$$level bash scripts/gatesim_seeds.sh $(SIGNOFF_OUT)/$$level/gatesim/final \
+	    $(SEED_FIRST) $(SEED_LAST) $(SIGNOFF_CORES) || status=1; \
+	done; \
+	exit $$status
 
 # RELEASE
 # The release bars on both levels, after make signoff on the same build.
