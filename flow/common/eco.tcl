@@ -304,6 +304,63 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -verbose
+
+  # SLOW DRIVERS ON SETUP PATHS
+  # Sizing cannot speed a cell that has no larger size. In the release build of
+  # 28653d5 an sg13g2_xor2_1 (_5103_) drove 110 fF of routed net at a slew of 1.43 ns,
+  # 1.15 ns of cell delay, on the two lane_clk paths that missed setup at sign-off
+  # (u_tracker.replay_state[1] at -0.401 ns and msg_in_window at -0.355 ns), which the
+  # flow had estimated at +0.26 ns at global route. On each path that still lies inside
+  # ECO_SETUP_MARGIN between two clocks of ECO_SLOW_DRIVER_CLOCKS, every driver whose
+  # cell delay exceeds ECO_SLOW_DRIVER_NS gets a buffer at its output pin, as a pin over
+  # its slew limit does above. Paths to the AXI clocks are left out: in this session
+  # their generated clocks' latency mixes the corners, and setup into s_axil_rdata read
+  # -0.61 ns here where sign-off read +0.99 ns.
+  if {[env_var_exists_and_non_empty ECO_SLOW_DRIVER_NS]} {
+    set slow_drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                        -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      set start_clock [get_property $path_end startpoint_clock]
+      set end_clock [get_property $path_end endpoint_clock]
+      if {$start_clock eq "" || $end_clock eq "" ||
+          [get_name $start_clock] ni $::env(ECO_SLOW_DRIVER_CLOCKS) ||
+          [get_name $end_clock] ni $::env(ECO_SLOW_DRIVER_CLOCKS)} {
+        continue
+      }
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" &&
+            ![$pin is_top_level_port] && $arrival - $previous > $::env(ECO_SLOW_DRIVER_NS)} {
+          dict set slow_drivers [get_full_name $pin] \
+            [list [format %.3f [expr {$arrival - $previous}]] [get_full_name [$path_end pin]]]
+        }
+        set previous $arrival
+      }
+    }
+    dict for {name item} $slow_drivers {
+      lassign $item delay endpoint
+      if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        utl::error FLW 976 "no instance in the driver pin name $name"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 977 "no instance $inst_name for the slow driver $name"
+      }
+      set output [$inst findITerm $pin_name]
+      if {[dict exists $outputs [$output getName]]} {
+        continue
+      }
+      set xy [$output getAvgXY]
+      puts "ECO: $name [[$inst getMaster] getName] takes $delay ns on the path to $endpoint, gets a buffer at its output"
+      insert_buffer -net [[$output getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]] \
+        -buffer_name eco_speed_$::env(ECO_ROUND)_$changed
+      incr changed
+    }
+    puts "ECO: [dict size $slow_drivers] slow drivers on setup paths"
+  }
 } else {
   repair_design {*}$design_margins -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
