@@ -516,7 +516,7 @@ and hold is not judged before the clock tree.
      - `top_tree.rst`
    * - top-e12
      - top, flow of 8421ca5 from synthesis on lane_pair-r19's views, in two clones at two paths
-     - global route, 0 overflow; detailed route under way at this record
+     - global route, 0 overflow; detailed route was cut off with the machine and not finished
      - +0.260 (global route, own script)
      - n/a
      - +0.092 (fast, global route)
@@ -524,6 +524,36 @@ and hold is not judged before the clock tree.
      - n/a
      - n/a
      - `top_tree.rst`
+   * - lane_pair-r20, lane_pair-r20b
+     - partition, seventh release attempt at 28653d5, two clean clones side by side
+     - GDS, ECO, sign-off with --record (SIGNOFF PASS, 27 checks) in both, release bars on the first (SIGNOFF PASS, 29)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r22, top-r22b
+     - top, seventh release attempt at 28653d5 on the views of lane_pair-r20 and r20b
+     - GDS, ECO in two rounds, sign-off with --record: SIGNOFF FAIL (slack) in both; one manifest
+     - -0.401 (sign-off)
+     - -0.756
+     - +0.030 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 314,010 with decap
+     - `release.rst`
+   * - top-r23, top-r23b
+     - top, the ECO of d9473c0 again on the routed databases of top-r22 and top-r22b
+     - ECO in two rounds, fill, sign-off with --record (SIGNOFF PASS, 30) in both, release bars on top-r23 (SIGNOFF PASS, 31); flat timing fails slow hold by 0.0008 ns; one manifest
+     - +0.067 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 314,133 with decap
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -549,7 +579,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r21 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r23 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

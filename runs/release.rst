@@ -8,7 +8,10 @@ the partition lane_pair-r14 and the top top-r15, and was stopped in the top's de
 route. The second, at commits fb6cfff and 86e1b91, made lane_pair-r15 and top-r16. The
 third, at commit e1278bc, made lane_pair-r16 and top-r18, the fourth, at 438f275,
 lane_pair-r17 and top-r19, the fifth, at de7296e, lane_pair-r18 and top-r20, and the
-sixth, at 5152a22, lane_pair-r19 and top-r21, which is release 1.0. The partition's flow ran at
+sixth, at 5152a22, lane_pair-r19 and top-r21, which is release 1.0. The seventh, for
+release 1.0.1, built 28653d5 twice side by side (lane_pair-r20 with top-r22, and
+lane_pair-r20b with top-r22b) and then ran the top's ECO of d9473c0 again in both build
+folders (top-r23 and top-r23b). The partition's flow ran at
 8 threads, the top's at 12, and the partition's sign-off at 6 threads beside the top's
 flow.
 
@@ -702,3 +705,136 @@ Not run or not judged:
   copy above.
 - The release run did not build the hand-off views. ``make handoff`` ran afterwards on
   the same build and read every view back (see the run table).
+
+Seventh attempt (release 1.0.1)
+-------------------------------
+
+Two clean builds
+~~~~~~~~~~~~~~~~
+
+Two clones of 28653d5 at two paths, each with ``build/`` a link to its own empty folder,
+ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` side by side with an empty
+HOME, from 10:32 to 13:27 (2 h 55 min each). The first build folder made
+lane_pair-r20 and top-r22 and then ran the release bars; the second made lane_pair-r20b
+and top-r22b. Both then ran ``make handoff`` and ``make manifest``.
+
+- The partition gave SIGNOFF PASS with 27 checks in both builds, with the figures of
+  lane_pair-r19 (setup +0.167 ns, hold +0.049 ns). The lock check had nothing to compare
+  in these clones, so it counted as not applicable; with the release bars it passed.
+- The top gave SIGNOFF FAIL in both builds, on slack alone: setup at the slow corner
+  -0.401 ns from u_tracker.oldest_seq[1] to u_tracker.replay_state[1] and -0.355 ns to
+  u_tracker.msg_in_window. Both paths pass an sg13g2_xor2_1 (_5103_) that drives 110 fF
+  of routed net at a slew of 1.43 ns, 1.15 ns of cell delay. The flow's global route had
+  estimated these endpoints at +0.26 ns. The launch register's clock comes through a
+  clock gate and its delay chain (3.17 ns), the capture register's through the register
+  tree (2.26 ns), so the path carries 0.9 ns of skew against it.
+- The own checks passed on that build except flat timing, which failed setup at the same
+  endpoint. Its hold was +0.0019 ns at the slow corner and +0.0073 ns at the fast one.
+- ``scripts/release_manifest.py compare`` on the two manifests: ``all 46 items match``.
+  The partition's final DEF (md5 491f2919) and the top's placed and tree databases were
+  byte-identical between the builds, and the top's detailed route gave the same
+  violation count in every iteration of both.
+
+The release build at 28653d5 therefore repeats, and fails the top's setup in the same
+place each time.
+
+ECO on the routed database (d9473c0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO sizes cells only, and sg13g2_xor2_1 has no larger size. Commit d9473c0 gives
+each driver slower than 0.6 ns on a lane_clk path inside the ECO's setup margin a buffer
+at its output. Both build folders moved to d9473c0, which changes only the ECO script and
+its two settings, and ran ``make top-eco`` and ``make top-fill`` again on the routed
+databases of top-r22 and top-r22b (14:07 to 14:21). The first round buffered _5103_
+(replay_state[1] then read -0.349 ns through two delay cells of the tree stage's hold
+repair, msg_in_window -0.170 ns), and the second round buffered _5124_ (a nand2_2 at
+0.771 ns), after which every lane_clk path met setup in the ECO's own reading
+(replay_state[1] +0.07 ns). Hold after rerouting read 0.164, 0.090 and 0.106 ns at the
+slow, fast and typical corners. The two builds' final top DEFs are byte-identical (md5
+403b719f).
+
+Top top-r23 (first build folder), sign-off with --record at 8 threads, 18 minutes::
+
+      PASS  electrical   28 of 28 items passed, 114 s
+      PASS  slack        60 of 60 items passed, 114 s
+      PASS  lvs          11 of 11 items passed, 518 s
+      PASS  drc          3 of 3 items passed, 1068 s
+      SIGNOFF PASS hstx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r21 (release 1.0)
+     - top-r22 (28653d5)
+     - top-r23 (d9473c0)
+   * - sign-off
+     - PASS
+     - FAIL (slack)
+     - PASS
+   * - setup, slow corner (ns)
+     - +0.112
+     - -0.401
+     - +0.067 (u_tracker.commit_seq[1] to replay_state[1])
+   * - hold: slow, typical, fast (ns)
+     - +0.049, n/a, +0.019
+     - +0.056, +0.049, +0.030
+     - +0.052, +0.048, +0.031, each on a vid_tdata input
+   * - flat timing: setup, hold slow, hold fast (ns)
+     - +0.112, not judged, +0.009
+     - -0.401, +0.0019, +0.0073
+     - +0.0666, -0.0008, +0.0075
+   * - port skew lane_clk, axil_clk, fb_clk, slow corner (ns)
+     - 0.458, 0.435, 0.014
+     - 0.439, 0.432, 0.014
+     - 0.439, 0.432, 0.014
+   * - clock pin slew, typical corner (ps)
+     - 123
+     - 98
+     - 98
+   * - power (mW), IR drop VDD, VSS (%)
+     - 162.7, 0.333, 0.297
+     - 162.5, 0.331, 0.301
+     - 162.5, 0.331, 0.301
+   * - decap share, spare distance, channels
+     - 6.00%, 122.5 um, 39.84 um
+     - 6.00%, 122.5 um, 39.84 um
+     - 6.00%, 122.5 um, 39.84 um
+
+Own checks on top-r23 with lane_pair-r20: the four-state simulation passed, scan shift
+passed through every chain (chain outputs 1.477 to 4.755 ns after the clock), MBIST with
+slow-corner SDF passed with its three stuck cases failing as they must, and the physical
+checks passed. Flat timing failed: hold at the slow corner is -0.0008 ns from the input
+vid_tdata[97] to u_video.entry_data[1][97] in all three modes. The port's input delay
+counts from the clock of a register inside u_pair0, whose flat arrival differs from the
+partition's timing view; sign-off, which reads the views, gives the same path +0.052 ns.
+The ECO reads port paths in the flow's constraints and did not see it. This miss is open
+(README, Open).
+
+The release bars on the same build after the recording run (``make release``, 20
+minutes): SIGNOFF PASS hstx_lane_pair with 29 checks and SIGNOFF PASS hstx_top with 31
+checks, lock and record passing at both levels. ``make handoff`` then wrote and read
+back both levels' views.
+
+A second ECO restart and its comparison: the second build folder ran the same steps
+(top-r23b, sign-off with --record at 6 threads: SIGNOFF PASS with 30 checks and the
+figures of top-r23), then ``make handoff`` and ``make manifest``. Its first hand-off
+after the ECO, run before that sign-off, stopped on its own readback: the SPEF was still
+the one of top-r22b, and two rerouted drivers had no parasitics. Comparing the two
+manifests of d9473c0 gave ``all 46 items match``. runs/release_manifest.txt is the first
+build folder's manifest, written by ``make manifest``.
+
+Gate simulation from more random starts (``make gatesim-seeds``, seeds 4 to 23, on the
+final netlists that the recording run's gatesim check built): 240 of 240 runs passed at
+each level, 12 tests from 20 more random starts.
+
+What this attempt is and is not:
+
+- Two clean builds at one commit (28653d5) gave one manifest, and the top's ECO of
+  d9473c0 repeated too. No build folder was emptied for d9473c0 itself: the stages up to
+  the top's route are those of 28653d5, which d9473c0 does not change, since it adds only
+  an ECO step and two ECO settings. A clean build of d9473c0 from an empty folder was not
+  run.
+- Every sign-off run passed on the d9473c0 build, with and without the release bars, but
+  one own check failed (flat timing, hold at the slow corner, -0.0008 ns), so the build is
+  not released.

@@ -14,11 +14,15 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 Release 1.0 is `make signoff` on an empty build folder at commit 5152a22 (runs
 lane_pair-r19 and top-r21), followed by the release bars on each level in the same
 build. Both levels gave SIGNOFF PASS, with and without the release bars, and every one
-of the project's own checks passed on the same build. The picture above is the merged,
-filled GDS of top-r21. A second clean build of the same sources failed at the top,
-because its tree stage depended on memory addresses (see Release 1.0). Release 1.0.1
-removes that cause and adds hold margin, but its release build has not been made yet,
-so every figure below is still release 1.0's.
+of the project's own checks passed on the same build. A second clean build of the same
+sources failed at the top, because its tree stage depended on memory addresses (see
+Release 1.0). Release 1.0.1 is not released. Its build (commit d9473c0, runs
+lane_pair-r20 and top-r23) repeats from one clean build to the next with one manifest,
+and gives SIGNOFF PASS at both levels with and without the release bars, but one of
+the project's own checks fails on it: flat timing reads hold at the slow corner -0.0008
+ns on one input port path (see Release 1.0.1). The picture above is the merged, filled
+GDS of top-r23. The target table below gives release 1.0's figures, and the 1.0.1
+build's where a row names top-r23.
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
@@ -43,11 +47,11 @@ flat timing passed on the final netlists of both levels. Runs are recorded in
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
 | Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r19 sign-off | met |
 | Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r19 sign-off | met |
-| Setup, slow corner, top | as above | +0.112 ns (func, mbist) | top-r21 sign-off | met |
-| Hold, top | as above | +0.019 ns at the fast corner, +0.049 ns at the slow corner | top-r21 sign-off | met |
+| Setup, slow corner, top | as above | +0.112 ns (func, mbist); 1.0.1 build +0.067 ns | top-r21, top-r23 sign-off | met |
+| Hold, top | as above | +0.019 ns at the fast corner, +0.049 ns at the slow corner; 1.0.1 build +0.031 and +0.052 ns | top-r21, top-r23 sign-off | met |
 | Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst capacitance is 264.2 fF against 300 (hold6303/X) and the worst slew 2.315 ns against 2.507 (_7909_/B), both at the slow corner | lane_pair-r19, top-r21 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | setup +0.112 ns (func, mbist) at the slow corner, hold +0.009 ns at the fast corner, +0.127 ns of hold across a partition boundary | `make flat-timing` on top-r21 and lane_pair-r19 | met |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 123 ps, skew 0.458 ns (lane_clk), 0.435 ns (axil_clk), 0.014 ns (fb_clk) | lane_pair-r19, top-r21 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | release 1.0: setup +0.112 ns (func, mbist) at the slow corner, hold +0.009 ns at the fast corner (slow-corner hold not judged then); 1.0.1 build: setup +0.0666 ns, hold +0.0075 ns at the fast corner and -0.0008 ns at the slow corner (vid_tdata[97]) | `make flat-timing` on top-r21, top-r23 | not met in the 1.0.1 build |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 123 ps, skew 0.458 ns (lane_clk), 0.435 ns (axil_clk), 0.014 ns (fb_clk); 1.0.1 build top 98 ps, skew 0.439, 0.432 and 0.014 ns | lane_pair-r19, top-r21, top-r23 sign-off | met |
 | Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r21 sign-off | met |
 | Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r19, `make lane_pair-physical` | met |
 | Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r21 | met |
@@ -121,8 +125,28 @@ the release build's merged, filled GDS and databases.
 ## Release 1.0.1
 
 Release 1.0.1 keeps the RTL of release 1.0 and changes the flow, the bench and the
-checks. It is not released yet. Its release build, two clean builds at one commit with
-one manifest, and the release bars on the second are still to be run.
+checks. It is not released: one own check fails on its build.
+
+- Build: two clean clones of 28653d5 ran `make signoff SIGNOFF_FLAGS=--record` side by
+  side (lane_pair-r20 with top-r22, lane_pair-r20b with top-r22b). Their manifests
+  matched in all 46 items. The partition gave SIGNOFF PASS in both; the top failed
+  setup in both at the same place (-0.401 ns, an xor2_1 on 110 fF that the sizing-only
+  ECO could not speed up).
+- Commit d9473c0 adds a buffer after such a driver in the top's ECO. Both build folders
+  ran the top's ECO again on their routed databases (top-r23, top-r23b): SIGNOFF PASS
+  in both (30 checks, setup +0.067 ns, hold +0.031 ns), the release bars on top-r23 and
+  lane_pair-r20 gave SIGNOFF PASS (31 and 29 checks), and the two manifests again
+  matched in all 46 items. runs/release_manifest.txt is that manifest (written by
+  `make manifest`), runs/signoff.csv holds the build's sign-off figures, and
+  runs/release.rst the run.
+- Own checks on that build: four-state simulation, scan shift through every chain,
+  MBIST with SDF and its stuck cases, the physical checks and `make gatesim-seeds`
+  (seeds 4 to 23, 240 of 240 runs at each level) passed. Flat timing failed: hold at
+  the slow corner is -0.0008 ns from the input vid_tdata[97] to
+  u_video.entry_data[1][97], where sign-off reads +0.052 ns through the partition's
+  timing view (see Open).
+- Not run: a build of d9473c0 from an empty folder. Its stages up to the top's route
+  are those of 28653d5, which d9473c0 does not change.
 
 | Change | Commit | Record |
 |---|---|---|
@@ -132,6 +156,9 @@ one manifest, and the release bars on the second are still to be run.
 | The bench powers up in scan mode while the resets fall, so every derived reset net falls whatever its start state. Seeds 20, 34 and 36 had failed on release 1.0's final netlist and seed 40 on its synthesized netlist; all ones and seeds 1 to 60 now pass on both. | 0692ba5 | commit message |
 | Flat timing judges hold at the slow corner as well as the fast one, with a bad-input case. | c80f3e3 | runs/flat_timing.rst |
 | `make manifest` writes digests of each level's final netlists, DEF, filled GDS, base layers and hand-off views, and its cases show a cell moved by one site. | ca3a6bf | scripts/release_manifest.py |
+| The ECO reads each corner's worst hold across all path groups, not the first group's. | 28653d5 | commit message |
+| `make gatesim-seeds` repeats the final netlists' gate simulation from more random starts. | a9632d9 | runs/release.rst |
+| The top's ECO gives a driver slower than 0.6 ns on a failing lane_clk setup path a buffer at its output. | d9473c0 | runs/release.rst |
 
 ## Size
 
@@ -223,7 +250,11 @@ Closed:
   release 1.0's final and synthesized top netlists passes from all ones and from random
   seeds 1 to 60.
 - The top's tree stage gives one database from clones at different paths
-  (runs/top_repeatability.rst).
+  (runs/top_repeatability.rst), and two whole clean builds at one commit (28653d5), and
+  the top's ECO of d9473c0 run again in both, each gave one release manifest of 46
+  digests (runs/release.rst, seventh attempt).
+- `make gatesim-seeds` ran the final netlists of the 1.0.1 build from seeds 4 to 23:
+  240 of 240 runs passed at each level.
 - Final-netlist checks on top-r17 and lane_pair-r15: the four-state simulation and the
   physical checks pass at both levels, the scan shift passes through all 25 chains with
   SDF delays at the slow corner, and the MBIST simulation with SDF delays passes with
@@ -254,10 +285,17 @@ Open:
 - The top's ECO cannot judge setup towards the divided AXI clocks, since with its
   three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
-- Release 1.0.1 has not been built. Two clean builds at its commit, compared with
-  `make manifest`, and its release run with the release bars are still to be made, so
-  the repeatability of the stages after the tree step (hold repair, routing, ECO, fill)
-  is not shown yet, and the new tree and ECO margin have not been signed off.
+- Release 1.0.1 is not released. On its build (top-r23 with lane_pair-r20) flat timing
+  reads hold at the slow corner -0.0008 ns from the input vid_tdata[97] to
+  u_video.entry_data[1][97] in every mode. The port's input delay counts from a clock
+  pin inside u_pair0, whose flat arrival differs from the partition's timing view, so
+  sign-off of the top alone reads +0.052 ns, and the ECO, which reads the flow's
+  constraints, reads more. The ECO's hold repair does not see the path. A clean build of
+  d9473c0 from an empty folder has not been run (runs/release.rst, seventh attempt).
+- The top's worst setup path (+0.067 ns on top-r23) runs from a gated register, whose
+  clock comes through the clock gate's delay chain, to a register on the register tree
+  that is clocked 0.9 ns earlier, and it also passes two delay cells of the tree stage's
+  hold repair.
 - The clock gates of the lane tree keep the tree builder's own delay chains from the
   port, so a path between a gated register and an ungated one gets no reconvergence
   credit (the two worst setup paths at the tree step are of that kind). Feeding the
@@ -274,9 +312,10 @@ Open:
 - Bench weaknesses: no run fills the buffer in the middle of a packet except the resend
   case, so the beat limit rests on that case and the protocol model; the general
   checker does not judge the 16-cycle close.
-- Flat timing of the release build holds at the fast corner by +0.009 ns, from the
+- Flat timing of the release 1.0 build holds at the fast corner by +0.009 ns, from the
   input vid_tdata[122] to its skid buffer register, where sign-off of the top alone
-  reads +0.019 ns. The margin is met but thin.
+  reads +0.019 ns; on the 1.0.1 build it is +0.0075 ns at the fast corner and fails
+  at the slow one (above).
 
 ## Use
 
