@@ -327,8 +327,8 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists. It passed in 488 s (8 minutes) on a clean clone of commit
-5022852.
+of the placed netlists, and the release manifest's cases. It passed in about 9 minutes
+on a clean clone of commit 9ebdbaa, with an empty HOME.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
