@@ -221,6 +221,18 @@ foreach check $checks {
   report_checks -path_delay $delay -group_path_count 20 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 > $reports/$check.rpt
 
+  # HOLD ENDPOINTS FOR THE ECO
+  # With FLAT_LIST_MARGIN set, every endpoint whose hold slack lies under it is written
+  # with its slack, for the top's ECO to repair as this flat reading judges it.
+  if {$check eq "hold" && [info exists ::env(FLAT_LIST_MARGIN)]} {
+    set channel [open $reports/hold_endpoints.txt w]
+    foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FLAT_LIST_MARGIN) \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      puts $channel "[format %.4f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]]"
+    }
+    close $channel
+  }
+
   # At the top a path crosses when it passes a pin of a partition copy. The partition alone
   # has its ports as the boundary.
   set path_report [list -path_delay $delay -group_path_count 10 -sort_by_slack \

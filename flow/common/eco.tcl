@@ -29,6 +29,36 @@ foreach clock [env_var_or_empty ECO_HOLD_UNREAD_CLOCKS] {
   set_false_path -hold -to [get_clocks $clock]
 }
 
+# HOLD AS THE FLAT NETLIST READS IT
+# The port budgets count from the register nearest the clock's mean arrival. This
+# session sees the partitions as blocks, so its mean is the top's registers', while the
+# flat netlist's mean takes in the partitions' registers too and sits later at the slow
+# corner. Input port paths then read less hold slack flat than here: vid_tdata[97] to
+# u_video.entry_data[1][97] read -0.001 ns flat at the slow corner after the ECO of
+# d9473c0, and about 0.16 ns here, so no round repaired it. ECO_FLAT_HOLD_LIST names
+# the endpoints that the flat reading of this round's start puts under the margin, with
+# their slack there (eco_flat_hold.sh). Each pin's slack in this session is read now, so
+# that the flat slack can be followed through the repairs below by the change in it.
+set flat_hold {}
+if {[env_var_exists_and_non_empty ECO_FLAT_HOLD_LIST]} {
+  set channel [open $::env(ECO_FLAT_HOLD_LIST)]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name flat_slack]} {
+      utl::error FLW 978 "line not parsed in $::env(ECO_FLAT_HOLD_LIST): $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 979 "no pin $name from $::env(ECO_FLAT_HOLD_LIST)"
+    }
+    dict set flat_hold $name [list $flat_slack [get_property $pin slack_min]]
+  }
+  close $channel
+  puts "ECO: [dict size $flat_hold] endpoints under the hold margin in the flat reading"
+}
+
 # REBUFFER CHAINS
 # Setup repair after the tree can leave a chain of single-load buffers on a path, ten
 # rebuffer buf_1 cells (1.1 ns) from u_tracker.oldest_seq to msg_in_window in run
@@ -409,6 +439,46 @@ foreach item $hold_pins {
   incr hold_cells
 }
 
+# The flat reading's endpoints get a delay cell where their flat slack, moved by the
+# change that this session reads since the start, still lies under the margin. These are
+# the video input registers, whose setup slack here is 0.4 to 1 ns (run top-r24), so the
+# cell is chosen by the setup it leaves: the Liberty gives sg13g2_dlygate4sd1_1 0.22 to
+# 0.33 ns at the slow corner and 0.10 to 0.15 ns at the fast one, sg13g2_buf_1 0.12 to
+# 0.22 ns and 0.06 to 0.10 ns, for 0.1 ns input slew and 1 to 23 fF. The cell's slow
+# delay, rounded up, plus the setup margin must fit in the setup slack.
+set flat_cells 0
+dict for {name item} $flat_hold {
+  lassign $item flat_slack start_slack
+  set pin [sta::find_pin $name]
+  set now [get_property $pin slack_min]
+  set slack [expr {$flat_slack + $now - $start_slack}]
+  if {$slack >= $::env(ECO_HOLD_MARGIN)} {
+    puts "ECO: flat hold at $name now [format %.3f $slack] ns"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  set cell ""
+  foreach {choice cost} {sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_1 0.25} {
+    if {$setup >= $::env(ECO_SETUP_MARGIN) + $cost} {
+      set cell $choice
+      break
+    }
+  }
+  if {$cell eq ""} {
+    puts "ECO: flat hold [format %.3f $slack] ns at $name left, setup slack only [format %.3f $setup] ns"
+    continue
+  }
+  puts "ECO: flat hold [format %.3f $slack] ns at $name gets $cell, setup slack [format %.3f $setup] ns"
+  insert_buffer -load_pins $pin -buffer_cell $cell \
+    -buffer_name eco_flat_hold_$::env(ECO_ROUND)_$flat_cells \
+    -net_name eco_flat_hold_net_$::env(ECO_ROUND)_$flat_cells
+  puts "ECO: setup slack at $name with the cell [format %.3f [get_property $pin slack_max]] ns"
+  incr flat_cells
+}
+if {[dict size $flat_hold]} {
+  puts "ECO: $flat_cells delay cells for hold in the flat reading"
+}
+
 # DECAP
 # New cells raise the cell area, so decap is topped up to its share in free sites
 # before legalization, which then places the new cells around it.
@@ -493,6 +563,8 @@ if {$::env(USE_FILL)} {
 # The database is written ahead of the last extraction, which reorders its wires.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The netlist that the flat reading pairs with these parasitics, antenna diodes included.
+write_verilog $::env(RESULTS_DIR)/eco_after.v
 
 extract_corner_spefs eco_after
 report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_after_setup_$::env(ECO_ROUND).rpt

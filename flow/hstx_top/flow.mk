@@ -50,12 +50,22 @@ TOP_ECO_ROUNDS = 2
 TOP_ECO_MAX_ROUNDS = 4
 TOP_ECO_HOLD_FLOOR = 0.05
 
+# FLAT HOLD
+# Each round also repairs hold as the top with its partition copies reads flat (see
+# eco.tcl and eco_flat_hold.sh): the flat reading of the round's start lists the
+# endpoints under the margin, and the reading after the round joins the judged figures.
+# The partition's last ECO round gives its netlist and parasitics. The margin is the
+# ECO's own, from the top's configuration.
+TOP_ECO_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/hstx_top/config.mk)
+TOP_ECO_FLAT = bash flow/common/eco_flat_hold.sh --margin $(TOP_ECO_HOLD_MARGIN) \
+  --pair-netlist $(LANE_PAIR_ECO_RESULTS)/eco_after.v --pair-spef $(LANE_PAIR_ECO_RESULTS)/eco_after
+
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
-	rm -f $(TOP_ECO_RESULTS)/eco_hold_*.txt
+	rm -f $(TOP_ECO_RESULTS)/eco_hold_*.txt $(TOP_ECO_RESULTS)/eco_flat_*.txt
 	for round in $$(seq $(TOP_ECO_MAX_ROUNDS)); do \
 	  if [ $$round -gt $(TOP_ECO_ROUNDS) ]; then \
 	    judged=$(TOP_ECO_RESULTS)/eco_hold_$$((round - 1)).txt; \
@@ -65,8 +75,16 @@ top-eco: top-final
 	  fi; \
 	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
 	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round ECO_ROUND=$$round || exit 1; \
-	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round || exit 1; \
+	  if [ $$round -eq 1 ]; then \
+	    $(TOP_ECO_FLAT) --top-netlist $(TOP_ECO_RESULTS)/eco_before.v --top-spef $(TOP_ECO_RESULTS)/eco_before \
+	      --work $(TOP_WORK)/eco_flat/0 --list $(TOP_ECO_RESULTS)/eco_flat_0.txt --judged /dev/null || exit 1; \
+	  fi; \
+	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round \
+	    ECO_FLAT_HOLD_LIST=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_flat_$$((round - 1)).txt || exit 1; \
 	  test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || exit 1; \
+	  $(TOP_ECO_FLAT) --top-netlist $(TOP_ECO_RESULTS)/eco_after.v --top-spef $(TOP_ECO_RESULTS)/eco_after \
+	    --work $(TOP_WORK)/eco_flat/$$round --list $(TOP_ECO_RESULTS)/eco_flat_$$round.txt \
+	    --judged $(TOP_ECO_RESULTS)/eco_hold_$$round.txt || exit 1; \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/eco_start.odb; \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_start.sdc; \
 	done

@@ -147,6 +147,41 @@ if [ $level = top ]; then
   expect empty_pair $? "holds no cells"
 fi
 
+# THE ECO'S FLAT HOLD READING
+# eco_flat_hold.sh reads SPEF prefixes, so the inputs are linked under such names. On
+# the unchanged inputs it must give a well-formed list and two judged lines; with the
+# partition's slow SPEF missing it must fail.
+if [ $level = top ]; then
+  links=$work/eco_flat_inputs
+  mkdir -p "$links"
+  for part in top pair; do
+    for corner in slow fast; do
+      ln -sfn "$(realpath "${input[$part,$corner]}")" "$links/${part}_$corner.spef"
+    done
+  done
+  eco_flat() {
+    local name=$1
+    shift
+    rm -f "$work/$name.judged" "$work/$name.list"
+    bash flow/common/eco_flat_hold.sh --top-netlist "${input[top,netlist]}" --pair-netlist "${input[pair,netlist]}" \
+      --margin 0.08 --work "$work/$name" --list "$work/$name.list" --judged "$work/$name.judged" "$@" \
+      > "$work/$name.log" 2>&1
+  }
+  eco_flat eco_flat_reference --top-spef "$links/top" --pair-spef "$links/pair"
+  run_status=$?
+  if [ $run_status -eq 0 ] && [ "$(awk '$1 ~ /^flat_(slow|fast)$/ && $2 ~ /^-?[0-9.]+$/' "$work/eco_flat_reference.judged" | wc -l)" = 2 ] &&
+     ! grep -qvE '^[^ ]+ -?[0-9.]+$' "$work/eco_flat_reference.list" && ! grep -q '^u_pair[0-9]/' "$work/eco_flat_reference.list"; then
+    echo "case eco_flat_reference: passes as expected: $(tr '\n' ' ' < "$work/eco_flat_reference.judged")$(wc -l < "$work/eco_flat_reference.list") endpoints"
+  else
+    echo "case eco_flat_reference: FAIL (exit $run_status, see $work/eco_flat_reference.log)"
+    status=1
+  fi
+  ln -sfn "$work/no_such_file.spef" "$links/gone_slow.spef"
+  ln -sfn "$(realpath "${input[pair,fast]}")" "$links/gone_fast.spef"
+  eco_flat eco_flat_missing --top-spef "$links/top" --pair-spef "$links/gone"
+  expect eco_flat_missing $? "the slow session did not finish"
+fi
+
 if [ $status -eq 0 ]; then
   echo "flat_timing_cases: PASS"
 else
