@@ -554,6 +554,16 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 314,133 with decap
      - `release.rst`
+   * - top-r24
+     - top, the ECO of 67bb68d on a copy of the routed database of top-r22
+     - ECO in two rounds with the flat hold reading (94 cells at u_video's input registers), fill, sign-off without --record (SIGNOFF PASS, 31); flat timing passes, hold +0.159 ns slow and +0.043 ns fast; top physical checks pass
+     - +0.064 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 315,495 with decap
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
