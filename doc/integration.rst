@@ -15,6 +15,18 @@ signoff`` at commit 5152a22, which made the partition run lane_pair-r19 and the 
 run top-r21, both SIGNOFF PASS with and without the release bars. Figures below come
 from those runs unless they name another, and `Open items`_ gives what remains open.
 
+Release 1.0.1 is ``make signoff SIGNOFF_FLAGS=--record`` at commit b3aff3c, which
+made lane_pair-r21 and top-r25, both SIGNOFF PASS with and without the release
+bars, with every own check passing on the same build. It keeps the RTL, the pins,
+the outline and the partition of release 1.0 (lane_pair-r21 repeats the figures of
+lane_pair-r19). Its top differs in the tree, the ECO and the hold margins. Sign-off
+of top-r25 gives setup +0.064 ns and hold +0.090, +0.104 and +0.159 ns at the fast,
+typical and slow corners, port skew 0.439 ns (lane_clk), 0.432 ns (axil_clk) and
+0.013 ns (fb_clk) at the slow corner, clock pin slew 98 ps at the typical corner,
+162.5 mW for the whole block at the workload and IR drop 0.332% (VDD) and 0.301%
+(VSS). Flat timing of top-r25 with lane_pair-r21 gives setup +0.0639 ns and hold
++0.1592 ns at the slow corner and +0.0428 ns at the fast corner.
+
 Pins
 ====
 
@@ -355,9 +367,11 @@ stricter antenna    7 nets into the partition's SRAM pins at cumulative
 reading             ratios of 203 to 236 against 200, and one of the top's
                     own nets in the strip at 202, which sign-off's antenna
                     check passes
-flat hold margin    +0.009 ns at the fast corner from vid_tdata[122] to its
-                    skid buffer register (sign-off of the top alone reads
-                    +0.019 ns)
+flat hold margin    release 1.0: +0.009 ns at the fast corner from
+                    vid_tdata[122] to its skid buffer register (sign-off of
+                    the top alone reads +0.019 ns); release 1.0.1 (top-r25):
+                    +0.0428 ns at the fast corner inside u_pair3, every top
+                    endpoint at least +0.08 ns
 ==================  ==========================================================
 
 Flat timing of the top with its four partitions passes in every mode on top-r21

@@ -564,6 +564,26 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 315,495 with decap
      - `release.rst`
+   * - lane_pair-r21, lane_pair-r21b
+     - partition, eighth release attempt at b3aff3c, two clean clones side by side
+     - GDS, ECO, sign-off with --record (SIGNOFF PASS, 28 checks) in both, release bars on the first
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `release.rst`
+   * - top-r25, top-r25b
+     - top, eighth release attempt at b3aff3c on the views of lane_pair-r21 and r21b
+     - GDS, ECO in two rounds with the flat hold reading (91 and 3 delay cells), sign-off with --record (SIGNOFF PASS, 30) in both, release bars on top-r25; own checks pass, flat hold +0.159 ns slow and +0.043 ns fast; one manifest
+     - +0.064 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 315,495 with decap
+     - `release.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -589,7 +609,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r23 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r25 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

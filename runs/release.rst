@@ -838,3 +838,182 @@ What this attempt is and is not:
 - Every sign-off run passed on the d9473c0 build, with and without the release bars, but
   one own check failed (flat timing, hold at the slow corner, -0.0008 ns), so the build is
   not released.
+
+Eighth attempt (release 1.0.1)
+------------------------------
+
+ECO on a copy of a routed top (top-r24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat-timing miss of the seventh attempt comes from the port budgets. The constraints
+give each input port a delay measured from the mean arrival of a partition's port
+registers, which the flow's constraints freeze at a reference pin and flat timing reads
+on the flat netlist. On the vid_tdata input paths the top's ECO read about 0.16 ns more
+hold than the flat netlist has. Commit 67bb68d makes the top's ECO read hold on the flat
+netlist too (``flow/common/eco_flat_hold.sh``, the top with its four partitions at the
+slow and fast corners, in the func mode) before its first round and after each round.
+Every top endpoint under the ECO's hold margin of 0.08 ns in that reading gets a delay
+cell at its input where setup has 0.35 ns beyond the ECO's setup margin, or a buffer
+where it has 0.25 ns; an endpoint with less is left and logged. The flat reading's
+result goes into the ECO's judged file, so a round that leaves a flat endpoint under the
+margin starts another round. ``tests/cases/flat_timing_cases.sh`` gains a case that
+passes on a reference and one that fails on a missing session file.
+
+Trial top-r24 ran that ECO on a copy of top-r22's routed database: the first flat reading
+listed 121 top endpoints (worst -0.496 ns at the slow corner, -0.174 ns at the fast
+corner), the first round placed 91 delay cells and the second 3, after which no top
+endpoint read under 0.08 ns. Sign-off without --record gave SIGNOFF PASS with 31 checks
+(setup +0.064 ns, hold +0.090 ns fast, +0.159 ns slow), and ``make flat-timing`` passed
+(slow hold +0.1592 ns, fast hold +0.0428 ns inside u_pair3).
+
+Two clean builds
+~~~~~~~~~~~~~~~~
+
+Two clones of b3aff3c (67bb68d with one row of this table added) at two paths, each with
+``build/`` a link to its own empty folder, ran ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=8`` side by side with an empty HOME on a new machine, from 17:28 to 21:22
+(3 h 54 min each). The first build folder made lane_pair-r21 and top-r25 and then ran
+``make release``; the second made lane_pair-r21b and top-r25b. Both then ran ``make
+handoff`` and ``make manifest``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (first build folder)
+     - Start (UTC)
+     - End (UTC)
+   * - partition, synthesis to routed database
+     - 17:28
+     - 17:44
+   * - partition ECO, views at three corners, fill
+     - 17:44
+     - 18:01
+   * - partition, sign-off with --record, 6 threads
+     - 18:01
+     - 18:27
+   * - top, synthesis to global route
+     - 18:01
+     - 18:11
+   * - top, route stage with its antenna loop
+     - 18:11
+     - 20:19
+   * - top ECO (two rounds with the flat reading), fill
+     - 20:19
+     - 20:47
+   * - top, sign-off with --record, 8 threads
+     - 20:47
+     - 21:10
+   * - the project's own checks
+     - 21:10
+     - 21:22
+
+Both route stages ran the same iterations with the same violation counts, and most of
+their time went to single-worker guides tiles iterations, as in earlier attempts.
+
+- Partition lane_pair-r21 and r21b: SIGNOFF PASS with 28 checks in both, with the
+  figures of lane_pair-r19 (setup +0.167 ns, hold +0.049 ns). The final DEF is the same
+  file as in the seventh attempt (md5 491f2919).
+- Top top-r25 and r25b: SIGNOFF PASS with 30 checks in both (record is not judged in a
+  recording run). The ECO's flat reading listed the same endpoints as in top-r24; the
+  first round placed 91 delay cells and the second 3, and hold after rerouting read
+  0.159, 0.090 and 0.104 ns at the slow, fast and typical corners. The two final top
+  DEFs are byte-identical (md5 096e6097). The recorded runs/signoff.csv is the same file
+  in both clones.
+- Own checks in ``make signoff``, all passed in both builds: the four-state simulation,
+  scan shift through all 25 chains with slow-corner SDF (top chain outputs 1.488 to
+  4.755 ns after the clock), MBIST with slow-corner SDF (good macros, and its three
+  stuck-bit cases failing as they must), flat timing in every mode, and the physical
+  checks of both levels.
+
+Top top-r25, sign-off with --record::
+
+      PASS  electrical   28 of 28 items passed, 160 s
+      PASS  slack        60 of 60 items passed, 160 s
+      PASS  lvs          11 of 11 items passed, 697 s
+      PASS  drc          3 of 3 items passed, 1334 s
+      SIGNOFF PASS hstx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Flat timing of top-r25 with lane_pair-r21 (``make flat-timing`` in ``make signoff``)::
+
+      func   slow  setup      0.0639       0.0000     0.2656       29  PASS
+      func   slow  hold       0.1592       0.0000     0.5285       29  PASS
+      func   fast  hold       0.0428       0.0000     0.1721       29  PASS
+      shift  slow  hold       0.1592       0.0000     0.5285       29  PASS
+      shift  fast  hold       0.0427       0.0000     0.1721       28  PASS
+      mbist  slow  setup      0.0639       0.0000     0.2656       31  PASS
+      flat_timing: PASS
+
+The fast-corner hold of +0.0428 ns is inside u_pair3, at an SRAM endpoint of the
+partition, which the partition's own sign-off judges (+0.049 ns). Every top endpoint
+holds by at least 0.08 ns in the flat reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r23 (d9473c0)
+     - top-r25 (b3aff3c)
+   * - sign-off
+     - PASS
+     - PASS
+   * - setup, slow corner (ns)
+     - +0.067
+     - +0.064 (u_tracker.commit_seq[1] to replay_state[1])
+   * - hold: slow, typical, fast (ns)
+     - +0.052, +0.048, +0.031
+     - +0.159, +0.104, +0.090
+   * - flat timing: setup, hold slow, hold fast (ns)
+     - +0.0666, -0.0008, +0.0075
+     - +0.0639, +0.1592, +0.0428
+   * - port skew lane_clk, axil_clk, fb_clk, slow corner (ns)
+     - 0.439, 0.432, 0.014
+     - 0.439, 0.432, 0.013
+   * - clock pin slew, typical corner (ps)
+     - 98
+     - 98
+   * - power, clock power (mW)
+     - 162.5, not read
+     - 162.5, 11.4
+   * - IR drop VDD, VSS (%)
+     - 0.331, 0.301
+     - 0.332, 0.301
+   * - cell area (um2)
+     - 314,133
+     - 315,495
+   * - decap share, spare distance, channels
+     - 6.00%, 122.5 um, 39.84 um
+     - 6.00%, 122.5 um, 39.84 um
+
+Gate simulation from more random starts (``make gatesim-seeds``, seeds 4 to 23) ran in
+the second build folder on the final netlists that its recording run's gatesim check
+built: 240 of 240 runs passed at each level.
+
+The release bars on the same build after the recording run (``make release``, 21:22 to
+21:44): SIGNOFF PASS hstx_lane_pair with 29 checks and SIGNOFF PASS hstx_top with 31
+checks, lock and record passing at both levels::
+
+      SIGNOFF PASS hstx_top: 31 passed; not applicable: frozen, rebuilt, faults
+      SIGNOFF PASS hstx_lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+``make handoff`` then wrote and read back both levels' views in each build folder, and
+``make manifest`` wrote each build's manifest. ``scripts/release_manifest.py compare``
+on the two: ``release_manifest: all 46 items match``. runs/release_manifest.txt is the
+first build folder's manifest. Of the top's stage databases, only 5_1_grt.odb differed
+in bytes between the two builds; its route guides (route.guide), the routed database
+5_2_route.odb and every later database were byte-identical, so the difference does not
+reach the layout. Its cause was not traced.
+
+The picture runs/hstx_top_merged.png was drawn by ``make layout-image`` from the second
+build folder's merged, filled GDS, whose digest the manifest shows equal to the release
+build's.
+
+What this attempt is and is not:
+
+- The release run is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+  folder at b3aff3c, followed by ``make release`` in the same build; nothing in it was
+  restarted or copied from another build. Both levels gave SIGNOFF PASS with and without
+  the release bars, and every own check in ``make signoff`` passed.
+- The kit's antenna deck, as issued or in its stricter reading, was not run on the
+  merged GDS of this build.
+- ``make gatesim-seeds`` and ``make layout-image`` ran in the second build folder, on
+  outputs that the manifest shows equal.

@@ -19,16 +19,16 @@ hstx_top,bench_peak_end_ns,332830
 hstx_top,bench_peak_start_ns,330226
 hstx_top,bench_pulse_latency_cycles,8
 hstx_top,bench_video_accept_pct,94.03
-hstx_top,cell_area_um2,314133
+hstx_top,cell_area_um2,315495
 hstx_top,core_area_um2,6.70395e+06
 hstx_top,die_area_um2,6.74973e+06
 hstx_top,excepted_endpoints,2862
 hstx_top,exceptions,17
-hstx_top,hold_slack_ns,0.03054
+hstx_top,hold_slack_ns,0.090383
 hstx_top,max_delays_ns,73.6
 hstx_top,period_ns,7.272
-hstx_top,power_mw,162.482
-hstx_top,setup_slack_ns,0.066646
+hstx_top,power_mw,162.529
+hstx_top,setup_slack_ns,0.063935
 hstx_top,synth_cells,6680
 hstx_top,timed_endpoints,19834
-hstx_top,wire_length_um,1.87614e+06
+hstx_top,wire_length_um,1.87695e+06

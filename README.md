@@ -16,13 +16,14 @@ lane_pair-r19 and top-r21), followed by the release bars on each level in the sa
 build. Both levels gave SIGNOFF PASS, with and without the release bars, and every one
 of the project's own checks passed on the same build. A second clean build of the same
 sources failed at the top, because its tree stage depended on memory addresses (see
-Release 1.0). Release 1.0.1 is not released. Its build (commit d9473c0, runs
-lane_pair-r20 and top-r23) repeats from one clean build to the next with one manifest,
-and gives SIGNOFF PASS at both levels with and without the release bars, but one of
-the project's own checks fails on it: flat timing reads hold at the slow corner -0.0008
-ns on one input port path (see Release 1.0.1). The picture above is the merged, filled
-GDS of top-r23. The target table below gives release 1.0's figures, and the 1.0.1
-build's where a row names top-r23.
+Release 1.0). Release 1.0.1 is `make signoff SIGNOFF_FLAGS=--record` on an empty
+build folder at commit b3aff3c (runs lane_pair-r21 and top-r25), followed by the
+release bars on each level in the same build. Both levels gave SIGNOFF PASS, with and
+without the release bars, and every one of the project's own checks passed on the same
+build, flat timing with hold at the slow corner among them. A second clean build at
+the same commit gave the same release manifest (see Release 1.0.1). The picture above
+is the merged, filled GDS of top-r25, and the target table below gives the 1.0.1
+release run's figures.
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
@@ -34,49 +35,52 @@ mismatch for each descriptor table in the MBIST controller (top setup, review ro
 
 ## Targets
 
-Figures come from the release run at commit 5152a22 (lane_pair-r19, which repeats
-lane_pair-r15's figures, and top-r21): the sign-off command's, recorded in
+Figures come from the release 1.0.1 run at commit b3aff3c (lane_pair-r21, which
+repeats lane_pair-r15's figures, and top-r25): the sign-off command's, recorded in
 runs/signoff.csv, and the project's own checks in the same `make signoff`. In that run
-the four-state simulation, scan shift through all 25 chains, MBIST with SDF delays and
-flat timing passed on the final netlists of both levels. Runs are recorded in
+the four-state simulation, scan shift through all 25 chains, MBIST with SDF delays,
+flat timing and the physical checks passed on the final netlists and databases of both
+levels. Runs are recorded in
 [runs/](runs/README.rst), the release attempts in runs/release.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Video accepted without resends | at least 15 of 16 cycles (93.75%) | 94.03% on the worst line length, acknowledgments at the specified 388 cycles | bench test=workload | met |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r19 sign-off | met |
-| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r19 sign-off | met |
-| Setup, slow corner, top | as above | +0.112 ns (func, mbist); 1.0.1 build +0.067 ns | top-r21, top-r23 sign-off | met |
-| Hold, top | as above | +0.019 ns at the fast corner, +0.049 ns at the slow corner; 1.0.1 build +0.031 and +0.052 ns | top-r21, top-r23 sign-off | met |
-| Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst capacitance is 264.2 fF against 300 (hold6303/X) and the worst slew 2.315 ns against 2.507 (_7909_/B), both at the slow corner | lane_pair-r19, top-r21 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | release 1.0: setup +0.112 ns (func, mbist) at the slow corner, hold +0.009 ns at the fast corner (slow-corner hold not judged then); 1.0.1 build: setup +0.0666 ns, hold +0.0075 ns at the fast corner and -0.0008 ns at the slow corner (vid_tdata[97]) | `make flat-timing` on top-r21, top-r23 | not met in the 1.0.1 build |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 123 ps, skew 0.458 ns (lane_clk), 0.435 ns (axil_clk), 0.014 ns (fb_clk); 1.0.1 build top 98 ps, skew 0.439, 0.432 and 0.014 ns | lane_pair-r19, top-r21, top-r23 sign-off | met |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r21 sign-off | met |
-| Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r19, `make lane_pair-physical` | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r21 | met |
-| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r19 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.30% (VSS) at the workload's power (162.7 mW with the four partitions), six taps a rail on TopMetal2 | top-r21 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 partition nets and 1 top net on the release GDS (see Open) | lane_pair-r19, top-r21 sign-off | met by sign-off, see Open |
-| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r19 and top-r21 | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r19 and top-r21 | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r19, top-r21 sign-off | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density, 590 rules) and LVS against the partition views clean | lane_pair-r19, top-r21 sign-off | met |
-| Size | about 78,000 placed cells, 18 SRAMs (an estimate) | 47,978 placed logic cells (37,136 synthesized) and 18 SRAMs, below the estimate (see Size) | lane_pair-r19, top-r21 | reported |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r21 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r21 sign-off | met |
+| Setup, slow corner, top | as above | +0.064 ns (func, mbist), u_tracker.commit_seq[1] to replay_state[1]; release 1.0 +0.112 ns | top-r25 sign-off | met |
+| Hold, top | as above | +0.090 ns at the fast corner, +0.104 ns at the typical corner, +0.159 ns at the slow corner; release 1.0 +0.019 and +0.049 ns | top-r25 sign-off | met |
+| Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst capacitance is 263.4 fF against 300 (u_regs.replay_timeout[5]) and the worst slew 0.429 ns against 0.595 (a descriptor macro's A_BIST_DIN[10]), both at the slow corner | lane_pair-r21, top-r25 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.0639 ns (func, mbist) at the slow corner, hold +0.1592 ns at the slow corner and +0.0428 ns at the fast corner (inside u_pair3, at an SRAM endpoint); every top endpoint holds by at least 0.08 ns | `make flat-timing` on top-r25 with lane_pair-r21 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 98 ps, skew 0.439 ns (lane_clk), 0.432 ns (axil_clk), 0.013 ns (fb_clk) | lane_pair-r21, top-r25 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r25 sign-off | met |
+| Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r21, `make lane_pair-physical` | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r25 | met |
+| Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r21 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.30% (VSS) at the workload's power (162.5 mW with the four partitions, of which 11.4 mW is the top's clock), six taps a rail on TopMetal2 | top-r25 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 partition nets and 1 top net on release 1.0's GDS and was not run on top-r25 (see Open) | lane_pair-r21, top-r25 sign-off | met by sign-off, see Open |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r21 and top-r25 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r21 and top-r25 | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r21, top-r25 sign-off | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density) and LVS against the partition views clean | lane_pair-r21, top-r25 sign-off | met |
+| Size | about 78,000 placed cells, 18 SRAMs (an estimate) | 47,978 placed logic cells (37,136 synthesized) and 18 SRAMs, below the estimate (see Size) | lane_pair-r21, top-r25 | reported |
 
 Every standard cell without fillers, as placed after routing, for the integrator's
 area and power budgets (not a size figure, see Size):
 
-| Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, hold buffers, diodes, spares, decap, ties |
+| Level | Synthesized (logic_cells) | Placed after routing | Of the placed: clock tree, repair after placement (hold and drive), diodes, spares, decap, ties |
 |---|---|---|---|
-| hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,981 | 1,496, 447, 195, 450, 1,903, 3,699 |
-| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,874 | 691, 2,351, 1,688, 950, 1,586, 1,483 |
+| hstx_lane_pair, each of 4 | 7,614 (7,007 without buffers and ties) | 17,981 | 1,496, 482, 195, 450, 1,903, 3,699 |
+| hstx_top, own cells | 6,680 (synthesized, sign-off's size check) | 17,909 | 678, 2,571, 1,687, 950, 1,586, 1,483 |
 
-Synthesized counts are from sign-off's size check, placed counts from the routed
-databases read with odb (lane_pair-r19, top-r21), and the clock tree counts from
-`make *-physical`. Ties are counted among the placed cells because every flop of the
-kit has a reset pin and a flop without a reset takes a tie cell. The placed total is
-4 x 17,981 + 17,874.
+Synthesized counts are from sign-off's size check. Placed counts are the final
+databases of lane_pair-r21 and top-r25 read by `scripts/size_count.tcl` (standard
+cells less fillers) plus their decap cells; the tree, repair, diode and decap counts
+are `make *-physical`'s cells added since placement, and spares and ties are
+`scripts/size_count.tcl` on the placed databases. Ties are counted among the placed
+cells because every flop of the kit has a reset pin and a flop without a reset takes a
+tie cell. The placed total is 4 x 17,981 + 17,909 = 89,833.
 
 ## Release 1.0
 
@@ -124,29 +128,29 @@ the release build's merged, filled GDS and databases.
 
 ## Release 1.0.1
 
-Release 1.0.1 keeps the RTL of release 1.0 and changes the flow, the bench and the
-checks. It is not released: one own check fails on its build.
+Release 1.0.1 is commit b3aff3c. It keeps the RTL of release 1.0 and changes the flow,
+the bench and the checks. Its release run was `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=8` in a fresh clone with an empty build folder and an empty HOME, which
+made lane_pair-r21 and top-r25 in 3 h 54 min, and then `make release` (the release
+bars on each level) in the same build (runs/release.rst, eighth attempt).
 
-- Build: two clean clones of 28653d5 ran `make signoff SIGNOFF_FLAGS=--record` side by
-  side (lane_pair-r20 with top-r22, lane_pair-r20b with top-r22b). Their manifests
-  matched in all 46 items. The partition gave SIGNOFF PASS in both; the top failed
-  setup in both at the same place (-0.401 ns, an xor2_1 on 110 fF that the sizing-only
-  ECO could not speed up).
-- Commit d9473c0 adds a buffer after such a driver in the top's ECO. Both build folders
-  ran the top's ECO again on their routed databases (top-r23, top-r23b): SIGNOFF PASS
-  in both (30 checks, setup +0.067 ns, hold +0.031 ns), the release bars on top-r23 and
-  lane_pair-r20 gave SIGNOFF PASS (31 and 29 checks), and the two manifests again
-  matched in all 46 items. runs/release_manifest.txt is that manifest (written by
-  `make manifest`), runs/signoff.csv holds the build's sign-off figures, and
-  runs/release.rst the run.
-- Own checks on that build: four-state simulation, scan shift through every chain,
-  MBIST with SDF and its stuck cases, the physical checks and `make gatesim-seeds`
-  (seeds 4 to 23, 240 of 240 runs at each level) passed. Flat timing failed: hold at
-  the slow corner is -0.0008 ns from the input vid_tdata[97] to
-  u_video.entry_data[1][97], where sign-off reads +0.052 ns through the partition's
-  timing view (see Open).
-- Not run: a build of d9473c0 from an empty folder. Its stages up to the top's route
-  are those of 28653d5, which d9473c0 does not change.
+- Sign-off: SIGNOFF PASS at both levels in the recording run (28 checks at the
+  partition, 30 at the top, recorded in runs/signoff.csv) and with the release bars
+  (29 and 31 checks).
+- Own checks on the same build, all passed: the four-state simulation, scan shift
+  through all 25 chains and MBIST with slow-corner SDF and its three stuck cases, flat
+  timing in every mode with hold at the slow corner (+0.1592 ns) and the fast corner
+  (+0.0428 ns), and the physical checks of both levels.
+- Repeatability: a second clone of b3aff3c built side by side (lane_pair-r21b with
+  top-r25b) gave SIGNOFF PASS at both levels, the same runs/signoff.csv and the same
+  release manifest in all 46 items. runs/release_manifest.txt is the release build's
+  manifest, written by `make manifest` after `make handoff`.
+- `make gatesim-seeds` (seeds 4 to 23) on the second build's final netlists, which the
+  manifest shows equal to the release build's: 240 of 240 runs passed at each level.
+- The build of d9473c0 before it (seventh attempt, top-r23) also repeated and passed
+  sign-off, but flat timing read hold at the slow corner -0.0008 ns on the input path
+  vid_tdata[97] to u_video.entry_data[1][97]; commit 67bb68d is the fix.
+- Open items are listed under Open below.
 
 | Change | Commit | Record |
 |---|---|---|
@@ -159,6 +163,7 @@ checks. It is not released: one own check fails on its build.
 | The ECO reads each corner's worst hold across all path groups, not the first group's. | 28653d5 | commit message |
 | `make gatesim-seeds` repeats the final netlists' gate simulation from more random starts. | a9632d9 | runs/release.rst |
 | The top's ECO gives a driver slower than 0.6 ns on a failing lane_clk setup path a buffer at its output. | d9473c0 | runs/release.rst |
+| The top's ECO reads hold on the flat netlist, the top with its four partitions, at the slow and fast corners before its first round and after each round, and gives every top endpoint under its 0.08 ns margin a delay cell or a buffer where setup allows. The flow's constraints freeze the port budgets at a reference pin and read about 0.16 ns more hold on vid_tdata input paths than the flat netlist has, which left the -0.0008 ns miss of the build of d9473c0. | 67bb68d | runs/release.rst |
 
 ## Size
 
@@ -174,10 +179,14 @@ measured logic, the planned size is about 48,000 placed logic cells and 18 SRAMs
 | hstx_top, own cells | 14,000 | 6,680 | 8,954 |
 | Total | 78,000 | 37,136 | 47,978 |
 
-Synthesized counts are the standard cells of the synthesized netlists (lane_pair-r19,
-top-r21). Placed logic is every standard cell of the placed database (3_place.odb of
-the same runs) less tie and spare cells, before the clock tree, hold repair, diodes and
-decap exist, read with odb. It includes the buffers of the flow's placement repair.
+Synthesized counts are the standard cells of the synthesized netlists, from sign-off's
+size check (lane_pair-r21, top-r25). Placed logic is every standard cell of the placed
+database (3_place.odb of the same runs) less tie and spare cells, before the clock
+tree, hold repair, diodes and decap exist, counted by `scripts/size_count.tcl`
+(13,905 cells less 3,699 ties and 450 spares in the partition, 11,387 less 1,483 and
+950 at the top). It includes the buffers of the flow's placement repair. The cells that
+the later steps add (tree, repair, diodes, decap) and the ties and spares are not logic
+and do not make up the difference to the plan.
 
 ## What is closed and what is open
 
@@ -193,6 +202,11 @@ Closed:
   specification's acknowledgment delay on its line lengths, and a resend with a full
   buffer that closes the packet under way. Design, bench, coverage and mutants pass at
   both levels in CI; hstx_axil_regs is back in the mutation draw.
+- Release 1.0.1: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone at commit
+  b3aff3c signed off both levels (lane_pair-r21 and top-r25), with and without the
+  release bars, every own check passed on the same build, flat hold at the slow corner
+  among them, and a second clean build gave the same manifest (runs/release.rst, eighth
+  attempt).
 - Release 1.0: one `make signoff` from a fresh clone at commit 5152a22 signed off both
   levels (lane_pair-r19 and top-r21), with and without the release bars, and every own
   check passed on the same build. It took 4 h 4 min on this machine, 2 h 42 min of
@@ -238,7 +252,8 @@ Closed:
   the tracker's window paths. Sign-off of the result passes every check.
 - `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at three
   corners, netlists with and without physical cells, SPEF, SDC by mode) and reads each
-  back; it passed on the release build (lane_pair-r19 and top-r21), a few minutes a
+  back; it passed on the release builds (lane_pair-r19 and top-r21, lane_pair-r21 and
+  top-r25), a few minutes a
   level. doc/integration.rst gives the chip team the pins, budgets, resets, test and
   power, with the release run's figures.
 - Each video slice has its own copy of the take flag and the skid buffer's read pointer,
@@ -250,11 +265,11 @@ Closed:
   release 1.0's final and synthesized top netlists passes from all ones and from random
   seeds 1 to 60.
 - The top's tree stage gives one database from clones at different paths
-  (runs/top_repeatability.rst), and two whole clean builds at one commit (28653d5), and
-  the top's ECO of d9473c0 run again in both, each gave one release manifest of 46
-  digests (runs/release.rst, seventh attempt).
-- `make gatesim-seeds` ran the final netlists of the 1.0.1 build from seeds 4 to 23:
-  240 of 240 runs passed at each level.
+  (runs/top_repeatability.rst). Two whole clean builds at 28653d5, and again at b3aff3c,
+  each gave one release manifest of 46 digests (runs/release.rst, seventh and eighth
+  attempts).
+- `make gatesim-seeds` ran the final netlists of the 1.0.1 release build from seeds 4
+  to 23: 240 of 240 runs passed at each level.
 - Final-netlist checks on top-r17 and lane_pair-r15: the four-state simulation and the
   physical checks pass at both levels, the scan shift passes through all 25 chains with
   SDF delays at the slow corner, and the MBIST simulation with SDF delays passes with
@@ -273,8 +288,9 @@ Open:
   iterations at the descriptor macros' pin edges, where the strip's long nets cross the
   macros on Metal5. It took 67 minutes in top-r20 and 2 h 42 min in top-r21 on the same
   inputs, since the databases part after the clock tree stage and the router then
-  takes a different course (runs/release.rst). A whole `make signoff` took 4 h 4 min
-  in the release run.
+  takes a different course (runs/release.rst). Since the tree stage repeats, the route
+  stage repeats too: 2 h 8 min in both builds of the release 1.0.1 run, whose whole
+  `make signoff` took 3 h 54 min with two builds side by side.
 - A stricter reading of the kit's antenna deck, in which each metal level counts only
   the diodes that it already reaches, marks 7 nets into the SRAM input pins of the
   partition (14 gates inside the macros) at cumulative ratios of 203 to 236 against the
@@ -285,14 +301,7 @@ Open:
 - The top's ECO cannot judge setup towards the divided AXI clocks, since with its
   three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
-- Release 1.0.1 is not released. On its build (top-r23 with lane_pair-r20) flat timing
-  reads hold at the slow corner -0.0008 ns from the input vid_tdata[97] to
-  u_video.entry_data[1][97] in every mode. The port's input delay counts from a clock
-  pin inside u_pair0, whose flat arrival differs from the partition's timing view, so
-  sign-off of the top alone reads +0.052 ns, and the ECO, which reads the flow's
-  constraints, reads more. The ECO's hold repair does not see the path. A clean build of
-  d9473c0 from an empty folder has not been run (runs/release.rst, seventh attempt).
-- The top's worst setup path (+0.067 ns on top-r23) runs from a gated register, whose
+- The top's worst setup path (+0.064 ns on top-r25) runs from a gated register, whose
   clock comes through the clock gate's delay chain, to a register on the register tree
   that is clocked 0.9 ns earlier, and it also passes two delay cells of the tree stage's
   hold repair.
@@ -312,10 +321,10 @@ Open:
 - Bench weaknesses: no run fills the buffer in the middle of a packet except the resend
   case, so the beat limit rests on that case and the protocol model; the general
   checker does not judge the 16-cycle close.
-- Flat timing of the release 1.0 build holds at the fast corner by +0.009 ns, from the
-  input vid_tdata[122] to its skid buffer register, where sign-off of the top alone
-  reads +0.019 ns; on the 1.0.1 build it is +0.0075 ns at the fast corner and fails
-  at the slow one (above).
+- The top's ECO reads the flat netlist's hold in the func mode only; shift and mbist
+  are judged by flat timing and sign-off after it (both passed on top-r25).
+- On the release 1.0.1 build the stricter antenna deck and the kit's antenna deck as
+  issued were not run on the merged GDS; sign-off's antenna check passed.
 
 ## Use
 
@@ -327,20 +336,20 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists, and the release manifest's cases. It passed in about 9 minutes
-on a clean clone of commit 9ebdbaa, with an empty HOME.
+of the placed netlists, and the release manifest's cases. It passed in 566 s
+on a clean clone of commit b3aff3c, with an empty HOME, beside two release builds.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
 full with the flags in SIGNOFF_FLAGS (`--record` for a run that writes runs/signoff.csv),
 and then the project's own checks on the final netlists and databases. `make release`
-then applies the release bars on the same build. In the release run (commit 5152a22)
-the partition took 16 minutes to its routed GDS and 14 minutes for its ECO, views and
-fill, and its sign-off 17 minutes beside the top. The top took 7 minutes to global
-route, 2 h 42 min in the route stage with its antenna loop (67 minutes in the fifth
-attempt on the same inputs), 16 minutes for the final report, ECO and fill, and 17
-minutes for its sign-off, and the own checks followed in 11 minutes: 4 h 4 min in all.
-`make handoff` then took 3 minutes for both levels.
+then applies the release bars on the same build. In the release 1.0.1 run (commit
+b3aff3c, with a second build beside it) the partition took 16 minutes to its routed
+database and 17 minutes for its ECO, views and fill, and its sign-off 26 minutes beside
+the top. The top took 10 minutes to global route, 2 h 8 min in the route stage with its
+antenna loop, 28 minutes for the final report, its ECO with the flat hold reading and
+fill, and 23 minutes for its sign-off, and the own checks followed in 12 minutes:
+3 h 54 min in all. `make handoff` then took 3 minutes for both levels.
 
 | Target | What it does |
 |---|---|
