@@ -156,7 +156,7 @@ bars on each level) in the same build (runs/release.rst, eighth attempt).
 |---|---|---|
 | The tree step sorts the port registers by name. Three clones at three paths now give one tree database, where two clones gave two before. | d0c4c94 | runs/top_repeatability.rst |
 | The descriptor macros hang on the register tree, one level above the leaf of their address registers, in place of their own delay chains. At the tree step the read paths out of the macros gain 0.37 and 0.51 ns of setup and hold into them gets 0.08 and 0.14 ns of reconvergence credit. The clock gates keep their chains. | c2c6acd | runs/top_tree.rst |
-| The ECO judges hold at the slow, typical and fast corners after its sizing and again after rerouting, repairs the top to 0.08 ns (the spread of 0.073 ns between the two builds above), and runs up to two more rounds while hold after rerouting reads under 0.05 ns at any corner. | 8421ca5 | flow/hstx_top/flow.mk |
+| The ECO judges hold at the slow, typical and fast corners after its sizing and again after rerouting, repairs the top to 0.08 ns (slow-corner hold moved by 0.073 ns between the two clean builds of release 1.0's sources), and runs up to two more rounds while hold after rerouting reads under 0.05 ns at any corner. | 8421ca5 | flow/hstx_top/flow.mk |
 | The bench powers up in scan mode while the resets fall, so every derived reset net falls whatever its start state. Seeds 20, 34 and 36 had failed on release 1.0's final netlist and seed 40 on its synthesized netlist; all ones and seeds 1 to 60 now pass on both. | 0692ba5 | commit message |
 | Flat timing judges hold at the slow corner as well as the fast one, with a bad-input case. | c80f3e3 | runs/flat_timing.rst |
 | `make manifest` writes digests of each level's final netlists, DEF, filled GDS, base layers and hand-off views, and its cases show a cell moved by one site. | ca3a6bf | scripts/release_manifest.py |
