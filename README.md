@@ -336,8 +336,8 @@ It runs `make ci`: the sign-off command's lock, design, bench, coverage and muta
 at both levels, the partition's flow through placement with its placed-design gate and
 floorplan check, the partition's views, early sign-off of both levels, the top's flow
 through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists, and the release manifest's cases. It passed in 566 s
-on a clean clone of commit b3aff3c, with an empty HOME, beside two release builds.
+of the placed netlists, and the release manifest's cases. It passed in 531 s
+on a clean clone of commit 7de38f3, with an empty HOME.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
