@@ -124,7 +124,9 @@ module hstx_seq_tracker
   logic [SEQ_BITS-1:0]           flag_seq;
   logic                          flag_fire;
   logic                          host_push;
+  logic [15:0]                   commands_waiting;
   logic                          command_pending;
+  logic                          command_take;
   logic                          command_push;
   logic                          timer_push;
 
@@ -322,13 +324,18 @@ module hstx_seq_tracker
     end else if (flag_fire && queue_room)
       flag_valid <= 1'b0;
 
+  // Every REPLAY_OLDEST write waits for room on its own, so a second one that
+  // arrives while the queue is full is counted rather than absorbed.
+  assign command_pending = commands_waiting != '0;
+  assign command_take = replay_oldest && unacknowledged && commands_waiting != '1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      command_pending <= 1'b0;
-    else if (replay_oldest && unacknowledged)
-      command_pending <= 1'b1;
-    else if (command_push)
-      command_pending <= 1'b0;
+      commands_waiting <= '0;
+    else if (command_take && !command_push)
+      commands_waiting <= commands_waiting + 1'b1;
+    else if (command_push && !command_take)
+      commands_waiting <= commands_waiting - 1'b1;
 
   // TIMEOUT
   assign unacknowledged = oldest_seq != commit_seq;
@@ -337,7 +344,7 @@ module hstx_seq_tracker
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       timer <= '0;
-    else if (!unacknowledged || ack_advance || timer_expire)
+    else if (!unacknowledged || ack_advance || timer_expire || replay_timeout == '0)
       timer <= '0;
     else
       timer <= timer + 1'b1;

@@ -26,10 +26,14 @@ module hstx_tb;
   localparam real SOURCE_LAG = 0.5;          // a push this much after the sources goes out at the next edge
 
   // WORKLOAD LINES
-  // Line lengths and message counts of the specification's throughput table, each a frame of about 8,000 cycles
-  localparam int WORKLOAD_BEATS [5] = '{60, 127, 252, 252, 1000};
-  localparam int WORKLOAD_MESSAGES [5] = '{1, 1, 1, 10, 1};
-  localparam int WORKLOAD_LINES [5] = '{128, 64, 32, 32, 8};
+  // The first five frames are the rows of the specification's throughput table. The short lines after them are
+  // outside the target and are reported only. They come last so that the table's rows keep their random draws.
+  // One-beat lines measure far below their packet overhead, because the host acknowledges every packet and the
+  // tracker takes an acknowledgment only every seven cycles.
+  localparam int WORKLOAD_BEATS [11] = '{60, 127, 252, 252, 1000, 1, 20, 30, 40, 50, 59};
+  localparam int WORKLOAD_MESSAGES [11] = '{1, 1, 1, 10, 1, 1, 1, 1, 1, 1, 1};
+  localparam int WORKLOAD_LINES [11] = '{128, 64, 32, 32, 8, 7680, 384, 256, 192, 154, 130};
+  localparam int TARGET_LINE_BEATS = 60;     // shortest line held to VIDEO_ACCEPT_MIN
 
   localparam logic [31:0] IDLE_DATA = 32'h505050BC;
   localparam logic [7:0] CODE_SOP = 8'hFB;
@@ -598,6 +602,7 @@ module hstx_tb;
   bit axil_rready_last = 1'b0;
   logic [33:0] axil_read_last = '0;
   int axil_write_latency_worst = 0;
+  longint axil_write_cycle = -1;             // lane edge of the last write transfer
   int axil_read_latency_worst = 0;
 
   // Clock checks
@@ -1501,6 +1506,7 @@ module hstx_tb;
 
       @(posedge s_axil_aclk);
       #(DRIVE_DELAY);
+      axil_write_cycle = cycle;
       drive.s_axil_awvalid = 1'b0;
       drive.s_axil_wvalid = 1'b0;
       -> drive_changed;

@@ -1,10 +1,12 @@
     // WORKLOAD
     // Each frame starts with an empty buffer, because the previous one is drained and acknowledged first.
     static task automatic workload_frame(int beats, int messages, int lines, output real percent, output string label);
+      string unit;
       string noun;
       longint base;
       longint cycles;
       int section;
+      int offset;
       int position;
 
       video_first_offer = -1;
@@ -13,20 +15,24 @@
       for (int line = 0; line < lines; line++)
         queue_line(beats, 32, line == 0);
       section = beats / messages;
+
+      // A one-beat line has no place between two beats, so its message goes out with the beat.
       for (int line = 0; line < lines; line++)
         for (int message = 0; message < messages; message++) begin
-          position = line * beats + message * section + random_range(1, section - 1);
+          offset = section > 1 ? random_range(1, section - 1) : 0;
+          position = line * beats + message * section + offset;
           while (video_transfers < base + position)
             drive_edge();
           send_message();
         end
-      wait_video_done(4 * beats * lines);
+      wait_video_done(4 * (beats + 3 + messages) * lines);
       video_measure = 1'b0;
 
       cycles = video_last_transfer - video_first_offer + 1;
       percent = 100.0 * real'(video_transfers - base) / real'(cycles);
+      unit = beats == 1 ? "beat" : "beats";
       noun = messages == 1 ? "message" : "messages";
-      label = $sformatf("lines of %0d beats with %0d %s a line", beats, messages, noun);
+      label = $sformatf("lines of %0d %s with %0d %s a line", beats, unit, messages, noun);
       note($sformatf("%0d %s: %0d beats accepted in %0d cycles, %0.2f %%", lines, label, video_transfers - base, cycles,
                      percent));
       drain_and_check(4000);
@@ -37,11 +43,12 @@
       real percent;
       string label;
       real worst;
+      real worst_target;
       string worst_case;
       realtime peak_start;
       int replays_before;
 
-      watchdog_cycles = 80000;
+      watchdog_cycles = 200000;
       ack_delay = ACK_DELAY_LIMIT;
       void'($value$plusargs("ack_delay=%d", ack_delay));
       note($sformatf("acknowledgments %0d cycles after each trailer", ack_delay));
@@ -52,13 +59,18 @@
 
       // Line lengths
       worst = 100.0;
+      worst_target = 100.0;
       foreach (WORKLOAD_BEATS[index]) begin
         workload_frame(WORKLOAD_BEATS[index], WORKLOAD_MESSAGES[index], WORKLOAD_LINES[index], percent, label);
-        if (percent < worst) begin
+        if (percent < worst)
           worst = percent;
+        if (WORKLOAD_BEATS[index] >= TARGET_LINE_BEATS && percent < worst_target) begin
+          worst_target = percent;
           worst_case = label;
         end
       end
+      note($sformatf("worst of the lines of %0d beats or more: %0.2f %%, on %s", TARGET_LINE_BEATS, worst_target,
+                     worst_case));
       figure("video_accept_pct", worst);
 
       // Peak: every packet replayed, the bus toggling, video at full rate
@@ -87,8 +99,9 @@
       drain_and_check(20000);
 
       // The throughput verdict waits for the peak phase, which gives the power window.
-      if (worst < VIDEO_ACCEPT_MIN)
-        fail($sformatf("video accepted on %0.2f %% of cycles, on %s", worst, worst_case));
+      if (worst_target < VIDEO_ACCEPT_MIN)
+        fail($sformatf("video accepted on %0.2f %% of cycles on %s, below the %0.2f %% target of lines of %0d beats or more",
+                       worst_target, worst_case, VIDEO_ACCEPT_MIN, TARGET_LINE_BEATS));
     endtask
 
     // REPLAY
@@ -320,6 +333,49 @@
       expect_register(REG_ACK_DROPS, 0, "ACK_DROPS after a retired resend request");
       expect_register(REG_SEQ, 32'h00020003, "SEQ after packet 2");
       send_host(ack_message(2));
+      drain_and_check(2000);
+
+      // Two REPLAY_OLDEST writes taken while the replay queue is full
+      lane_reset(4);
+      wait_flush();
+      base = live_seen;
+      for (int line = 0; line < 5; line++)
+        queue_line(2, 32, line == 0);
+      wait_live(base + 5, 2000);
+
+      // A beat about every 30 cycles keeps packet 5 under way, so the four replays fill the queue behind it.
+      video_gap_percent = 97;
+      queue_line(126, 32, 1'b0);
+      wait_header(400);
+      if (packet_words[0][0][31:16] != 16'd5)
+        fail("packet 5 did not follow packets 0 to 4");
+      seen = replays_seen;
+      for (int request = 1; request <= 4; request++) begin
+        expect_replay(request, 1'b1);
+        host_push(resend_message(request), 1'b0);
+      end
+      wait_host_idle(100);
+      wait_cycles(40);
+
+      // Packet 0 is the oldest unacknowledged packet, queued once for each write as room frees
+      expect_replay(0, 1'b1);
+      expect_replay(0, 1'b1);
+      write_register(REG_COMMAND, 32'h2);
+      write_register(REG_COMMAND, 32'h2);
+      if (!packet_open || source_beats.size() == 0 || replays_seen != seen)
+        fail("packet 5 ended before both REPLAY_OLDEST writes were taken");
+      note($sformatf("both REPLAY_OLDEST writes taken with %0d of the 126 beats of packet 5 accepted",
+                     126 - source_beats.size()));
+      video_gap_percent = 0;
+      queue_line(2, 32, 1'b0);
+      wait_live(base + 7, 2000);
+      if (replays_seen - seen != 6 || pending_replays() != 0)
+        fail($sformatf("live packet 6 came after %0d replays, expected those of 1, 2, 3 and 4 and two of 0",
+                       replays_seen - seen));
+      wait_cycles(200);
+      expect_register(REG_REPLAYS, 6, "REPLAYS after two REPLAY_OLDEST writes with the queue full");
+      expect_register(REG_TIMEOUT_REPLAYS, 0, "TIMEOUT_REPLAYS after two REPLAY_OLDEST writes");
+      send_host(ack_message(6));
       drain_and_check(2000);
 
       replay_closes_packet();
@@ -1348,6 +1404,7 @@
       int timer_before;
       longint first_replay_trailer;
       longint start;
+      logic [31:0] counted;
       bit received [int];
       watchdog_cycles = 120000;
       timer_replays_allowed = 1'b1;
@@ -1493,6 +1550,31 @@
                      replays_seen - replays_before, timer_replays_seen - timer_before));
       wait_cycles(30);
       expect_register(REG_STATUS, 32'h0, "STATUS after the last acknowledgment", 32'hFFFF0000);
+      drain_and_check(2000);
+
+      // Timer held at 0 while REPLAY_TIMEOUT is 0, then switched on with a packet outstanding
+      timer_replays_allowed = 1'b0;
+      write_register(REG_REPLAY_TIMEOUT, 0);
+      read_register(REG_TIMEOUT_REPLAYS, counted);
+      queue_line(3, 32, 1'b0);
+      wait_live(live_seen + 1, 1000);
+      seq = next_live_seq - 1;
+      seen = replays_seen;
+      wait_cycles(2000);
+      expect_replay(seq, 1'b1);
+      write_register(REG_REPLAY_TIMEOUT, 1000);
+      wait_replays(seen + 1, 1200);
+      interval = last_replay_header_cycle - axil_write_cycle;
+      note($sformatf("timer replay of %0d, header %0d cycles after REPLAY_TIMEOUT went from 0 to 1000",
+                     last_packet_seq, interval));
+
+      // Counted from the write's transfer edge, so the lower bound takes off only the expiry slack
+      if (interval < 1000 - 4 || interval > 1000 + 30)
+        fail($sformatf("timer replay of %0d came %0d cycles after REPLAY_TIMEOUT went from 0 to 1000, not 996 to 1030",
+                       last_packet_seq, interval));
+      send_host(ack_message(seq));
+      wait_cycles(30);
+      expect_register(REG_TIMEOUT_REPLAYS, counted + 1, "TIMEOUT_REPLAYS after the timer was switched on");
       drain_and_check(2000);
     endtask
 
