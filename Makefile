@@ -39,7 +39,7 @@ early: lane_pair-place top-synth
 	signoff run signoff/hstx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
-ci: function lane_pair-gate lane_pair-check lane_pair-abstract early top-check xcheck scan-shift release-manifest-cases
+ci: function reset-reach lane_pair-gate lane_pair-check lane_pair-abstract early top-check xcheck scan-shift release-manifest-cases
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the top on the routed partition's views, then
@@ -63,7 +63,7 @@ signoff: lock
 	wait $$pair || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/hstx_lane_pair.log; \
 	signoff run signoff/hstx_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hstx_top || status=1; \
-	for check in xcheck-final scan-shift-final mbist-netlist flat-timing lane_pair-physical top-physical; do \
+	for check in reset-reach xcheck-final scan-shift-final mbist-netlist flat-timing lane_pair-physical top-physical; do \
 	  $(MAKE) $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -4,8 +4,8 @@ module hstx_axil_regs
 (
   input  logic axil_clk,
   input  logic axil_rst_n,
+  input  logic axil_edge_rst_n,   // clears only at an axil_clk edge
   input  logic lane_clk,
-  input  logic por_rst_n,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -163,8 +163,11 @@ module hstx_axil_regs
     endcase
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge axil_clk or negedge axil_rst_n)
-    if (!axil_rst_n) begin
+  // The lane side reads these, so they take the AXI reset only at an edge. A
+  // write that the reset cuts short may reach them at that edge, and they are
+  // cleared right after it.
+  always_ff @(posedge axil_clk or negedge axil_edge_rst_n)
+    if (!axil_edge_rst_n) begin
       video_en <= 1'b1;
       replay_timeout <= 20'(TIMEOUT_RESET_VALUE);
       events <= '0;
@@ -186,10 +189,11 @@ module hstx_axil_regs
     end
 
   // COMMAND TOGGLES
-  // The toggles and their lane copies are cleared only by the power-on reset,
-  // so a reset of either domain alone never looks like a command.
-  always_ff @(posedge axil_clk or negedge por_rst_n)
-    if (!por_rst_n) begin
+  // The toggles and their lane copies are cleared together, right after the
+  // same axil_clk edge, so the reset never looks like a command. A lane reset
+  // leaves them alone.
+  always_ff @(posedge axil_clk or negedge axil_edge_rst_n)
+    if (!axil_edge_rst_n) begin
       clear_toggle <= 1'b0;
       oldest_toggle <= 1'b0;
     end else if (write_ready && write_index == REG_COMMAND && write_mapped && s_axil_wstrb[0]) begin
@@ -197,8 +201,8 @@ module hstx_axil_regs
       oldest_toggle <= oldest_toggle ^ s_axil_wdata[1];
     end
 
-  always_ff @(posedge lane_clk or negedge por_rst_n)
-    if (!por_rst_n) begin
+  always_ff @(posedge lane_clk or negedge axil_edge_rst_n)
+    if (!axil_edge_rst_n) begin
       clear_seen <= 1'b0;
       oldest_seen <= 1'b0;
     end else begin
@@ -212,8 +216,8 @@ module hstx_axil_regs
   // EVENT COUNTERS
   // The events come from the centre of the strip and the counters sit at its
   // west end, so each event is registered before its adder.
-  always_ff @(posedge lane_clk or negedge por_rst_n)
-    if (!por_rst_n) begin
+  always_ff @(posedge lane_clk or negedge axil_edge_rst_n)
+    if (!axil_edge_rst_n) begin
       drop_taken <= 1'b0;
       timer_taken <= 1'b0;
       replay_taken <= 1'b0;
@@ -225,8 +229,8 @@ module hstx_axil_regs
 
   // An AXI cycle spans two lane cycles, so a two-bit counter moves by at most
   // two between samples and never returns to the value last seen.
-  always_ff @(posedge lane_clk or negedge por_rst_n)
-    if (!por_rst_n) begin
+  always_ff @(posedge lane_clk or negedge axil_edge_rst_n)
+    if (!axil_edge_rst_n) begin
       drop_count <= '0;
       timer_count <= '0;
       replay_count <= '0;
@@ -236,8 +240,8 @@ module hstx_axil_regs
       replay_count <= replay_count + 2'(replay_taken);
     end
 
-  always_ff @(posedge axil_clk or negedge por_rst_n)
-    if (!por_rst_n) begin
+  always_ff @(posedge axil_clk or negedge axil_edge_rst_n)
+    if (!axil_edge_rst_n) begin
       drop_seen <= '0;
       timer_seen <= '0;
       replay_seen <= '0;

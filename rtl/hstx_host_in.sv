@@ -4,6 +4,7 @@ module hstx_host_in
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,   // lane reset as it leaves its synchroniser
   input  logic [31:0]         host_msg_data,
   input  logic                host_msg_valid,
   output logic                host_msg_ready,
@@ -27,6 +28,7 @@ module hstx_host_in
   logic [1:0]            in_type;
   logic [SEQ_BITS-1:0]   in_seq;
   logic                  flush_q;
+  logic                  ready_rst_n;
   logic                  taken;
   logic                  push;
   logic [PTR_BITS-1:0]   write_ptr;
@@ -100,13 +102,17 @@ module hstx_host_in
   // READY
   // Ready never depends on the valid pin, so every cycle with ready high
   // counts as a transfer. Two of them are on their way and not yet in count,
-  // the one in the pin registers and the one of the current cycle.
+  // the one in the pin registers and the one of the current cycle. Ready falls
+  // as soon as the lane reset leaves its synchroniser, ahead of the edge that
+  // clears the unit.
+  assign ready_rst_n = rst_n & port_rst_n;
+
   assign claimed = (COUNT_BITS + 1)'(count_next)
                  + (COUNT_BITS + 1)'(ready_q)
                  + (COUNT_BITS + 1)'(host_msg_ready);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge clk or negedge ready_rst_n)
+    if (!ready_rst_n)
       host_msg_ready <= 1'b0;
     else
       host_msg_ready <= claimed < (COUNT_BITS + 1)'(HOST_QUEUE_DEPTH);

@@ -61,9 +61,10 @@ module hstx_top
   // clocks and resets
   logic axil_clk;
   logic lane_reset_n;
+  logic lane_edge_reset_n;
   logic func_reset_n;
-  logic por_reset_n;
   logic axil_reset_n;
+  logic axil_edge_reset_n;
   logic fb_reset_n;
   logic func_stop;
 
@@ -116,6 +117,7 @@ module hstx_top
   logic                stale_drop;
 
   // registers
+  logic                lane_running;
   logic                video_en;
   logic [19:0]         replay_timeout;
   logic                clear_counts;
@@ -180,11 +182,12 @@ module hstx_top
     .scan_mode    (scan_mode),
     .func_stop    (func_stop),
     .axil_clk     (axil_clk),
-    .lane_reset_n (lane_reset_n),
-    .func_reset_n (func_reset_n),
-    .por_reset_n  (por_reset_n),
-    .axil_reset_n (axil_reset_n),
-    .fb_reset_n   (fb_reset_n)
+    .lane_reset_n      (lane_reset_n),
+    .lane_edge_reset_n (lane_edge_reset_n),
+    .func_reset_n      (func_reset_n),
+    .axil_reset_n      (axil_reset_n),
+    .axil_edge_reset_n (axil_edge_reset_n),
+    .fb_reset_n        (fb_reset_n)
   );
 
   assign s_axil_aclk = axil_clk;
@@ -193,6 +196,7 @@ module hstx_top
   hstx_video_in u_video (
     .clk          (lane_clk),
     .rst_n        (func_reset_n),
+    .port_rst_n   (lane_reset_n),
     .vid_tdata    (vid_tdata),
     .vid_tkeep    (vid_tkeep),
     .vid_tuser    (vid_tuser),
@@ -263,9 +267,11 @@ module hstx_top
   hstx_msg_in u_msg (
     .clk          (lane_clk),
     .rst_n        (func_reset_n),
+    .port_rst_n   (lane_reset_n),
     .io_msg_data  (io_msg_data),
     .io_msg_valid (io_msg_valid),
     .io_msg_ready (io_msg_ready),
+    .running      (lane_running),
     .word_valid   (msg_word_valid),
     .word_data    (msg_word_data)
   );
@@ -273,6 +279,7 @@ module hstx_top
   hstx_host_in u_host (
     .clk            (lane_clk),
     .rst_n          (func_reset_n),
+    .port_rst_n     (lane_reset_n),
     .host_msg_data  (host_msg_data),
     .host_msg_valid (host_msg_valid),
     .host_msg_ready (host_msg_ready),
@@ -337,8 +344,8 @@ module hstx_top
   hstx_axil_regs u_regs (
     .axil_clk        (axil_clk),
     .axil_rst_n      (axil_reset_n),
+    .axil_edge_rst_n (axil_edge_reset_n),
     .lane_clk        (lane_clk),
-    .por_rst_n       (por_reset_n),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
@@ -356,7 +363,7 @@ module hstx_top
     .s_axil_rresp    (s_axil_rresp),
     .s_axil_rvalid   (s_axil_rvalid),
     .s_axil_rready   (s_axil_rready),
-    .lane_running    (io_msg_ready),
+    .lane_running    (lane_running),
     .replay_active   (replay_active),
     .packet_active   (in_packet),
     .flush_active    (flush_active),
@@ -381,7 +388,7 @@ module hstx_top
   // MBIST
   hstx_mbist_ctrl u_mbist (
     .clk         (lane_clk),
-    .rst_n       (lane_reset_n),
+    .rst_n       (lane_edge_reset_n),
     .mbist_mode  (mbist_mode),
     .mbist_start (mbist_start),
     .pair_fail   (pair_fail),

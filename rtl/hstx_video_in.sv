@@ -4,6 +4,7 @@ module hstx_video_in
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,   // lane reset as it leaves its synchroniser
   input  logic [255:0] vid_tdata,
   input  logic [31:0]  vid_tkeep,
   input  logic         vid_tuser,
@@ -32,6 +33,7 @@ module hstx_video_in
   logic [PAIRS-1:0] slice_ptr;
   logic [1:0]       count;
   logic [1:0] count_next;
+  logic       ready_rst_n;
 
   logic [ENTRIES-1:0] entry_last;
   logic [ENTRIES-1:0] entry_user;
@@ -103,8 +105,12 @@ module hstx_video_in
       slice_data[64*k +: 64] = entry_data[slice_ptr[k]][64*k +: 64];
 
   // READY
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  // Ready falls as soon as the lane reset leaves its synchroniser, ahead of the
+  // edge that clears the unit.
+  assign ready_rst_n = rst_n & port_rst_n;
+
+  always_ff @(posedge clk or negedge ready_rst_n)
+    if (!ready_rst_n)
       vid_tready <= 1'b0;
     else
       vid_tready <= count_next < 2'(ENTRIES);

@@ -193,3 +193,20 @@ fill-gds-check:
 
 release-manifest-cases:
 	bash tests/cases/release_manifest_cases.sh build/release_manifest/cases
+
+# RESET REACH
+# No reset synchroniser's asynchronous clear may reach a register of another clock, and a
+# copy of the RTL whose configuration registers take the AXI reset at once must fail.
+RESET_REACH_CASE = build/reset_reach/case
+
+.PHONY: reset-reach
+
+reset-reach:
+	$(PYTHON) scripts/reset_reach.py --expect-none
+	rm -rf $(RESET_REACH_CASE) && mkdir -p $(RESET_REACH_CASE) && cp -r rtl $(RESET_REACH_CASE)/
+	patch -s -p1 -d $(RESET_REACH_CASE) < tests/cases/reset_reach_config_async.patch
+	if $(PYTHON) scripts/reset_reach.py --rtl $(RESET_REACH_CASE) --work $(RESET_REACH_CASE)/work --expect-none \
+	  > $(RESET_REACH_CASE)/report.txt; then \
+	  echo "reset-reach: the case with asynchronous configuration registers passed"; exit 1; \
+	fi
+	grep -q "u_framer.state  <-  video_en" $(RESET_REACH_CASE)/report.txt

@@ -110,9 +110,10 @@ reason = "no writable register has a bit above 19, so the top write data bits an
 [[crossing]]
 scheme = "reset"
 from = ["lane_rst_n"]
-to = ["u_clkgen.u_lane_reset.first_q", "u_clkgen.u_lane_reset.second_q"]
+to = ["u_clkgen.u_lane_reset.first_q", "u_clkgen.u_lane_reset.second_q",
+      "u_clkgen.u_lane_edge_reset.first_q"]
 modes = ["func", "mbist"]
-reason = "asynchronous assert, release through the two-stage reset synchroniser on lane_clk"
+reason = "asynchronous assert, release through the two-stage reset synchroniser on lane_clk; the centre's copy asserts at the next edge"
 
 [[crossing]]
 scheme = "reset"
@@ -124,9 +125,10 @@ reason = "power-on reset of the divider, released through its own synchroniser o
 [[crossing]]
 scheme = "reset"
 from = ["s_axil_aresetn"]
-to = ["u_clkgen.u_axil_reset.first_q", "u_clkgen.u_axil_reset.second_q"]
+to = ["u_clkgen.u_axil_reset.first_q", "u_clkgen.u_axil_reset.second_q",
+      "u_clkgen.u_axil_edge_reset.first_q"]
 modes = ["func", "mbist"]
-reason = "AXI reset, released through its synchroniser"
+reason = "AXI reset, released through its synchroniser; the copy for registers that the lane side reads asserts at the next edge"
 
 [[crossing]]
 scheme = "reset"

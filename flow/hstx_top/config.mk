@@ -99,8 +99,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/rails.tcl
 # chains, so that shifting never clears a domain. The pass-through's first_q registers
 # are data registers and are scanned.
 export SCAN_EXCLUDE = u_clkgen.u_lane_reset.first_q* \
+                      u_clkgen.u_lane_edge_reset.first_q* \
                       u_clkgen.u_por_reset.first_q* \
                       u_clkgen.u_axil_reset.first_q* \
+                      u_clkgen.u_axil_edge_reset.first_q* \
                       u_clkgen.u_fb_reset.first_q* \
                       u_mbist.u_start_sync.first_q*
 
