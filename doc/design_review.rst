@@ -59,7 +59,9 @@ bench runs by their test.
      - minor
      - N >= 15 (3 + m) with the message rate stated.
      - test=workload
-     - passes, 97.86 % with one message a line (bench run test=workload)
+     - met on lines of 60 beats or more (worst 94.03 %, 60 beats) and not
+       met on shorter lines (83.57 % at 20 beats, 12.72 % at 1 beat),
+       bench run test=workload
    * - O5
      - A FIFO of 8 under a credit loop of 9 to 10 cycles caps issue at 8 of 9
        slots.

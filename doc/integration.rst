@@ -141,7 +141,10 @@ Resets
 ======
 
 Every reset is asserted asynchronously and released through its own
-two-register synchroniser in its domain. Assertion needs no clock. A reset pin
+two-register synchroniser in its domain. The ready outputs fall at once, but
+the registers that the other clock reads take lane_rst_n and s_axil_aresetn at
+the next edge of their own clock, so those two resets act fully only while
+their clock runs (the specification, section Resets). A reset pin
 is timed as a plain path of 3.6 ns (20 ns in shift) with no removal check at
 the pin, because the synchronisers retime the release. Sign-off of run top-r21
 reads recovery +0.739 ns (slow corner) and removal +0.354 ns (fast corner)
@@ -149,12 +152,14 @@ inside the block.
 
 At power-up the chip runs lane_clk and fb_clk with every reset low, then:
 
-#. releases por_rst_n, the divider's own reset. s_axil_aclk starts within 3
+#. releases por_rst_n, the divider's own reset. s_axil_aclk starts within 4
    lane cycles, whatever the other resets do.
-#. releases s_axil_aresetn once s_axil_aclk runs, because its synchroniser is
-   clocked by axil_clk.
-#. releases lane_rst_n and fb_rst_n. The specification sets no order between
-   them and the AXI reset.
+#. releases s_axil_aresetn once s_axil_aclk runs, because its synchronisers
+   are clocked by axil_clk. The AXI registers take their reset values at the
+   first s_axil_aclk edge.
+#. releases lane_rst_n and fb_rst_n, lane_rst_n no earlier than that first
+   s_axil_aclk edge. The specification sets no other order between them and
+   the AXI reset.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +172,10 @@ At power-up the chip runs lane_clk and fb_clk with every reset low, then:
    * - por_rst_n
      - lane_clk
      - The divider phase register is held, the gate is closed and
-       s_axil_aclk is low. Nothing else is reset.
-     - s_axil_aclk runs within 3 lane cycles.
+       s_axil_aclk is low. Nothing else is reset. A lane event still sets
+       its EVENTS bit once s_axil_aclk runs again, unless four or more events
+       of one kind came meanwhile.
+     - s_axil_aclk runs within 4 lane cycles.
    * - lane_rst_n
      - lane_clk
      - Lanes send idle words and a packet under way is cut without a
@@ -181,8 +188,9 @@ At power-up the chip runs lane_clk and fb_clk with every reset low, then:
    * - s_axil_aresetn
      - axil_clk
      - The AXI4-Lite registers return to their reset values (REPLAY_TIMEOUT
-       2048, VIDEO_EN 1) and a transfer under way is dropped. Every ready
-       output is low, and the lanes keep running.
+       2048, VIDEO_EN 1) at the next s_axil_aclk edge and a transfer under
+       way is dropped. Every ready output is low, lane events are not
+       recorded in EVENTS, and the lanes keep running.
      - A transfer offered at once is taken by the fourth s_axil_aclk cycle.
    * - fb_rst_n
      - fb_clk
@@ -190,7 +198,7 @@ At power-up the chip runs lane_clk and fb_clk with every reset low, then:
      - fb_out follows fb_in two cycles late from the third fb_clk cycle.
 
 A partition leaves reset one cycle after the top's lane logic. After a lane
-reset alone the last host message dropped is one transferred at edge 513 (the
+reset alone the last host message dropped is one transferred at edge 514 (the
 specification, section Lane reset and host messages). A COMMAND write has no
 effect while the lane domain is in reset, and leaving MBIST is a lane reset in
 every respect.

@@ -257,7 +257,8 @@ A replay is never sent inside another packet.
 
 A line is cut into packets of 126 beats, and the last packet of the line takes
 the rest (1 to 126 beats). One exception: a packet that has waited 16 lane
-cycles for buffer room while a replay waits is closed with the beats it has,
+cycles for buffer room while a replay waits in the queue or a resend of the
+packet under way is held is closed with the beats it has,
 and the line goes on in the next packet, which carries no start-of-line flag.
 This happens when the host asks for a resend while the buffer is full. The byte count of a packet is 32 times its beats,
 less the missing bytes of a short last beat. Bytes past the valid count are
@@ -380,8 +381,9 @@ Replay timer
 The timer counts lane cycles while REPLAY_TIMEOUT is not 0 and at least one
 packet is committed and unacknowledged (oldest_seq differs from commit_seq).
 It restarts from 0 when an acknowledgment advances oldest_seq, when it
-expires, and whenever no packet is outstanding. It expires when its count
-reaches REPLAY_TIMEOUT, compared each cycle with the register's current value.
+expires, whenever no packet is outstanding and while REPLAY_TIMEOUT is 0. It
+expires when its count reaches or passes REPLAY_TIMEOUT, compared each cycle
+with the register's current value.
 
 On expiry the oldest unacknowledged packet is queued for replay if the queue
 has room and that packet is not already in it, and TIMEOUT_REPLAYS counts the
@@ -397,13 +399,13 @@ Transfers
 The slave takes one write and one read at a time:
 
 * A write needs both the address and the data. s_axil_awready and
-  s_axil_wready are high together for one cycle once s_axil_awvalid and
-  s_axil_wvalid are both high and no write response is waiting.
-  s_axil_bvalid rises one s_axil_aclk cycle after the transfer and stays
-  high until s_axil_bready.
-* s_axil_arready is high for one cycle once s_axil_arvalid is high and no
-  read is under way. s_axil_rvalid rises two s_axil_aclk cycles after the
-  transfer and stays high until s_axil_rready.
+  s_axil_wready are high in the cycle after the edge at which
+  s_axil_awvalid and s_axil_wvalid are first seen high together with no
+  write response waiting, and s_axil_arready likewise after s_axil_arvalid
+  with no read under way. Each ready is high for one cycle.
+* s_axil_bvalid is first sampled high at the first s_axil_aclk edge after
+  the write transfer, and s_axil_rvalid at the second edge after the read
+  transfer. Each stays high until its ready.
 * Every ready output is low while s_axil_aresetn, after its synchroniser,
   is low.
 * Address bits 1:0 are ignored. Offsets 0x000 to 0x034 are mapped and answer
@@ -454,7 +456,8 @@ Offset  Name             Access  Reset       Function
 
 Unused bits read 0 and ignore writes. ID, CONTROL, REPLAY_TIMEOUT, COMMAND,
 EVENTS and CONFIG are in the AXI domain, and CONTROL, REPLAY_TIMEOUT and
-EVENTS are reset by s_axil_aresetn alone. STATUS, SEQ and the counters 0x014
+EVENTS are reset by s_axil_aresetn alone, at the first s_axil_aclk edge after
+it falls. STATUS, SEQ and the counters 0x014
 to 0x028 are lane state, reset by the lane reset, and read their reset values
 while the lane domain is in reset or in MBIST. The counters are also cleared
 by CLEAR_COUNTS.
@@ -481,19 +484,23 @@ COMMAND, each bit acting once in the lane domain for each write of 1:
 * bit 0 CLEAR_COUNTS clears the counters 0x014 to 0x028
 * bit 1 REPLAY_OLDEST queues the oldest unacknowledged packet for replay if
   a packet is outstanding when the write acts. It waits for room in the
-  queue, also queues a packet that is queued already, does not restart the
-  timer and does not count in TIMEOUT_REPLAYS.
+  queue and then queues the packet that is oldest at that time, also one
+  that is queued already. Several writes wait together and each queues one
+  replay, up to 65,535 waiting writes, beyond which a write is lost. It does
+  not restart the timer and does not count in TIMEOUT_REPLAYS.
 
 A COMMAND write has no effect while the lane domain is in reset.
 
 EVENTS, each bit set by its event and cleared by writing 1:
 
-* bit 0, a host message was dropped (any drop counted in the three drop
-  counters)
+* bit 0, a host message was dropped (every drop counted in the three drop
+  counters, also while its counter is saturated)
 * bit 1, the timer queued a replay
 * bit 2, a replay was sent
 
-Neither a reset of either domain nor CLEAR_COUNTS sets an EVENTS bit.
+Neither a reset of either domain nor CLEAR_COUNTS sets an EVENTS bit. A lane
+event while s_axil_aresetn is asserted may be lost, and so may the fourth and
+later events of one kind while por_rst_n holds s_axil_aclk.
 
 MBIST
 =====
@@ -506,9 +513,10 @@ MBIST is controlled from the test pins:
    on this rising edge.
 #. mbist_done rises at most 2,600 lane cycles after the start edge, and
    mbist_fail is then valid. mbist_done stays high until mbist_start or
-   mbist_mode falls.
-#. Lower mbist_start, then mbist_mode. The lane domain leaves reset a few
-   cycles later, as after a lane reset, with its flush window.
+   mbist_mode falls, and falls within 4 lane cycles after either falls.
+#. Lower mbist_start, then mbist_mode. The lane domain leaves reset within
+   8 lane cycles after mbist_mode falls, or after the run ends if one is
+   under way, as after a lane reset, with its flush window.
 
 A new run needs a new rising edge of mbist_start and clears the fail flags of
 the previous run. At the end of a run mbist_done rises if mbist_start and
@@ -560,7 +568,9 @@ one cycle. They are handled in arrival order.
        it, before any new live packet. A second such request waits for the
        length word and queues S again.
    * - acknowledgment S while S is still being issued
-     - dropped and counted in ACK_DROPS
+     - dropped and counted in ACK_DROPS. The window is judged when the
+       tracker handles the message, so behind a second held resend request
+       of S it is handled after S's length word and retires S.
    * - acknowledgment S handled in the cycle S is committed
      - The order is free. It either retires S or is dropped and counted in
        ACK_DROPS. A host acknowledges only after the trailer, which leaves
@@ -572,13 +582,20 @@ one cycle. They are handled in arrival order.
        wait in the host queue, and host_msg_ready falls once that queue,
        counted with the messages still on their way to it from the pins,
        holds four. No message is lost.
+   * - requests waiting for room in a full replay queue
+     - One is taken a cycle as entries free, in this order: the held resend
+       of the packet just committed, then a host resend request, then
+       REPLAY_OLDEST.
    * - timer expiry while the replay queue is full, or while the oldest
        packet is already queued
      - Nothing is queued or counted, and the timer restarts.
    * - timer expiry and a host resend request of the oldest packet
      - If the host request is queued first, or in the same cycle, the packet
-       is queued once and TIMEOUT_REPLAYS does not move. If the timer queued
-       it first, the host request queues it again and it is sent twice.
+       is queued once and TIMEOUT_REPLAYS does not move, as long as the
+       host's entry is still in the queue. Once its replay has started, an
+       expiry queues the packet again and it is sent twice. If the timer
+       queued it first, the host request queues it again and it is sent
+       twice.
    * - timer expiry in the cycle another request is queued (REPLAY_OLDEST,
        a host resend request or a replay held for a packet under way)
      - The other request is queued. The timer restarts without queuing or
@@ -667,7 +684,9 @@ MBIST and resets
        when the reset ends, BIST is entered again. Whether a mbist_start
        held high starts a new run is free, so a tester lowers it first.
    * - lane_rst_n asserted during a packet or replay
-     - The packet is cut without a trailer and the lanes send idle words.
+     - The packet is cut without a trailer and the lanes send idle words. A
+       message accepted in the 8 cycles before lane_rst_n falls may or may
+       not be sent (the order is free).
    * - s_axil_aresetn asserted during an AXI4-Lite transfer
      - The transfer is dropped without a response. The lanes go on.
 
@@ -679,10 +698,11 @@ A transfer in the first cycle after a reset ends is handled normally:
 * After lane_rst_n rises, vid_tready, io_msg_ready and host_msg_ready rise
   within 4 lane cycles. Messages are sent and host messages are dropped. No
   packet starts before the flush window ends, so vid_tready falls again once
-  the input register and skid buffer are full.
+  the input register and skid buffer are full. The first beat taken after a
+  lane reset or MBIST starts a line.
 * After s_axil_aresetn rises, a transfer offered at once is taken by the
   fourth s_axil_aclk cycle. A read of lane state returns its current value.
 * After fb_rst_n rises, fb_out follows fb_in two cycles late from the third
   fb_clk cycle on.
-* After por_rst_n rises, s_axil_aclk starts within 3 lane cycles, whatever
+* After por_rst_n rises, s_axil_aclk starts within 4 lane cycles, whatever
   the other resets do.

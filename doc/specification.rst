@@ -204,12 +204,35 @@ a partition leaves reset one cycle after the top's lane logic.
 The top's own lane logic is reset in five regions: the centre units (video
 control, framer, scheduler, message and host units, tracker) and the slice
 registers above each of the four partitions. Each region has a functional
-reset register of its own, placed among its loads. The register is cleared
-asynchronously by the released lane reset and takes the inverse of the MBIST
-controller's func_stop at every edge, so the MBIST hold reaches the regions as
-a register-to-register data path and no asynchronous release crosses the
-3.6 mm strip. func_stop is a lane_clk signal and is already low when a lane
-reset ends, so one register is enough and the release takes no extra cycle.
+reset register of its own, placed among its loads. The register takes the
+inverse of the MBIST controller's func_stop at every edge, so the MBIST hold
+reaches the regions as a register-to-register data path and no asynchronous
+release crosses the 3.6 mm strip. func_stop is a lane_clk signal and is
+already low when a lane reset ends, so one register is enough and the release
+takes no extra cycle.
+
+A register that the other clock reads must not change inside that clock's
+cycle, or its readers may disagree about the edge at which the reset came.
+lane_rst_n and s_axil_aresetn therefore each have a second synchroniser whose
+first register is cleared at once and whose second takes the reset at the
+next edge of its clock:
+
+* The lane copy clears the centre's functional reset register and the MBIST
+  controller, so lane state that the AXI4-Lite side reads (STATUS, SEQ, the
+  counters) changes only at a lane_clk edge. The slices and partitions take
+  the lane reset at once.
+* The AXI copy clears VIDEO_EN, REPLAY_TIMEOUT and EVENTS, the command
+  toggles together with their lane copies, and the event counters together
+  with the AXI side's last values, so the lane side sees them change only at
+  an axil_clk edge. The AXI4-Lite handshake registers take the AXI reset at
+  once.
+* vid_tready, io_msg_ready and host_msg_ready are cleared by both lane
+  resets, so they fall as soon as lane_rst_n is asserted. A transfer that the
+  centre takes in the cycle before its own reset is lost with it. STATUS bit
+  0 reads a copy of io_msg_ready that only the centre's reset clears.
+
+The reset therefore acts one edge later on these registers, and it needs its
+clock running to act there. s_axil_aclk runs whenever por_rst_n is high.
 
 =====  ==========================================================
 Edge   After a lane reset alone
@@ -231,13 +254,17 @@ lane_rst_n      lane_clk  Lanes send idle words and a packet under way is cut
                           working, reads of lane state return reset values and
                           s_axil_aclk keeps running.
 s_axil_aresetn  axil_clk  The AXI4-Lite registers return to their reset values
-                          (REPLAY_TIMEOUT 2048, VIDEO_EN 1) and a transfer
-                          under way is dropped. Every AXI4-Lite ready output
-                          is low. The lanes keep running.
+                          (REPLAY_TIMEOUT 2048, VIDEO_EN 1) at the next
+                          s_axil_aclk edge and a transfer under way is
+                          dropped. Every AXI4-Lite ready output is low. Lane
+                          events are not recorded in EVENTS. The lanes keep
+                          running.
 fb_rst_n        fb_clk    The pass-through registers clear and fb_out is 0.
 por_rst_n       lane_clk  The divider phase register is held, the gate is
                           closed and s_axil_aclk is low. Nothing else is
-                          reset.
+                          reset. A lane event still sets its EVENTS bit once
+                          s_axil_aclk runs again, unless four or more events
+                          of one kind came meanwhile.
 ==============  ========  ====================================================
 
 The divider has its own power-on reset because it must not follow either
@@ -245,8 +272,10 @@ functional reset. Reset by the lane reset it would stop s_axil_aclk in the
 middle of an AXI4-Lite transfer or, with the other reset value, run the AXI
 domain at the lane rate. Once por_rst_n is released s_axil_aclk runs at half
 rate whatever lane_rst_n and s_axil_aresetn do. At power-up por_rst_n must be
-released before s_axil_aresetn, because the AXI reset synchroniser needs
-axil_clk to release. Assertion of s_axil_aresetn needs no clock.
+released before s_axil_aresetn, because the AXI reset synchronisers need
+axil_clk to release, and the AXI registers take their reset values at the
+first axil_clk edge. lane_rst_n must not be released before that edge, so that
+the lane side never reads an AXI register before its reset.
 
 While scan_mode is high the output of every synchroniser, of the top's
 functional reset registers and of the partition's reset retiming register is
@@ -271,8 +300,8 @@ lane cycles, 3.7 us, after the lane domain leaves reset:
 * pulse/GPIO messages are sent as usual
 
 A host message is dropped when the window is open in the cycle after its
-transfer. The window closes at edge 514 of the table above, so after a lane
-reset alone the last message dropped is one transferred at edge 513.
+transfer. The window closes at edge 515 of the table above, so after a lane
+reset alone the last message dropped is one transferred at edge 514.
 
 The rule is safe as long as the PHY delivers every host message within 512
 lane cycles. While the lane domain is in reset host_msg_ready is low, so
@@ -518,9 +547,21 @@ hold the scheduler back, which is why room is checked for each word
 (`Reservation`_) and the acknowledgment delay is bounded (`Acknowledgment
 delay`_).
 
+Shorter lines miss the target, because the three words of a packet's overhead
+come with every line. The requirement sets no line length, so it is met only
+for frames of lines of 60 beats or more. On lines of one beat the tracker's
+rate of one acknowledgment every seven cycles binds before the overhead does,
+since the host acknowledges every packet.
+
 ============  =======  ===============  ===========  ========  ==========
 Line (beats)  Packets  Messages a line  Lane cycles  Accepted  Measured
 ============  =======  ===============  ===========  ========  ==========
+1             1        1                5            20.0 %    12.72 %
+20            1        1                24           83.3 %    83.57 %
+30            1        1                34           88.2 %    88.49 %
+40            1        1                44           90.9 %    91.18 %
+50            1        1                54           92.6 %    92.86 %
+59            1        1                63           93.7 %    93.93 %
 60            1        1                64           93.75 %   94.03 %
 127           2        1                134          94.8 %    94.34 %
 252           2        1                259          97.3 %    96.48 %
@@ -534,16 +575,18 @@ These figures also need a FIFO depth as set in `Credit loop and FIFO
 depth`_.
 
 The measured column is bench run test=workload. It sends one frame for each
-row, of 7,680 to 8,128 beats, with the messages at random places in each
+row, of 7,670 to 8,128 beats, with the messages at random places in each
 line. The host acknowledges every packet 372 cycles after its trailer on
 lane_tx, which the bench counts as A = 388 cycles by taking 16 cycles for the
 design's own share. At full rate the lane FIFO is backed up, so the share is
 larger, and the run's delay measured from the last word's slot averages 398
 cycles and reaches 416, above A. The host's margin is small: the same run
 passes with the acknowledgments 372 cycles after the trailer and fails on
-127-beat lines at 376. The margin depends on LANE_FIFO_DEPTH. The
-worst row is the 60-beat one, 7,680 beats in 8,168 cycles (94.03 %), which
-the run reports as video_accept_pct. A row can measure slightly above its
+127-beat lines at 376. The margin depends on LANE_FIFO_DEPTH. The run
+reports the worst row as video_accept_pct, which is the 1-beat one (12.72 %,
+7,680 beats in 60,377 cycles). Its pass or fail judges only the rows of 60
+beats or more, whose worst is the 60-beat one (94.03 %). A row can measure
+slightly above its
 computed figure because the bench stops counting at the last accepted beat
 while the lane FIFO still holds words. The 127-beat, 1,000-beat and
 252-beat rows with one message measure below it, because at this delay the
@@ -601,8 +644,9 @@ That argument needs the host to go on acknowledging. Acknowledgments are
 cumulative, so a host that has lost a packet acknowledges nothing past it
 until its replay arrives, and the replay waits for the packet boundary. A
 packet paused for room would then hold the replay for ever. To avoid this, a
-packet that has waited 16 cycles for a beat's room while a replay waits is
-closed with the beats it has. The 16 cycles let an acknowledgment already on
+packet that has waited 16 cycles for a beat's room while a replay waits in
+the queue or a resend of the packet under way is held is closed with the beats
+it has. The 16 cycles let an acknowledgment already on
 its way free the room first. The length word of a closed packet has the end
 of line flag clear, and the rest of the line follows in the next packet
 without the start of line flag. Under full-rate video a resend therefore
