@@ -11,6 +11,9 @@ module hstx_reset_sync #(
   logic first_q;
   logic second_q;
 
+  // Kept, because the two synchronisers of one pin would otherwise share their
+  // equal first stages.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_pin_n)
     if (!rst_pin_n)
       first_q <= 1'b0;
