@@ -584,6 +584,26 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 315,495 with decap
      - `release.rst`
+   * - lane_pair-r22
+     - partition, RTL mend build at 3dbf8bc (partition inputs of release 1.0.1)
+     - GDS, ECO, sign-off with --record (SIGNOFF PASS, 28 checks)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `rtl_mend.rst`
+   * - top-r26
+     - top, RTL mend build at 3dbf8bc on the views of lane_pair-r22
+     - GDS, ECO, sign-off with --record (SIGNOFF FAIL: port skew 0.537 ns on lane_clk; goals open); own checks pass, flat setup +0.051 ns, hold +0.089 ns slow and +0.042 ns fast
+     - +0.051 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 327,557 with decap
+     - `rtl_mend.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -609,7 +629,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r25 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r26 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

@@ -1,8 +1,8 @@
 name,figure,value
-hstx_lane_pair,bench_peak_end_ns,332830
-hstx_lane_pair,bench_peak_start_ns,330226
+hstx_lane_pair,bench_peak_end_ns,1.11058e+06
+hstx_lane_pair,bench_peak_start_ns,1.10798e+06
 hstx_lane_pair,bench_pulse_latency_cycles,8
-hstx_lane_pair,bench_video_accept_pct,94.03
+hstx_lane_pair,bench_video_accept_pct,12.72
 hstx_lane_pair,cell_area_um2,378642
 hstx_lane_pair,core_area_um2,1.31976e+06
 hstx_lane_pair,die_area_um2,1.34104e+06
@@ -10,25 +10,25 @@ hstx_lane_pair,excepted_endpoints,0
 hstx_lane_pair,exceptions,4
 hstx_lane_pair,hold_slack_ns,0.04915
 hstx_lane_pair,period_ns,7.272
-hstx_lane_pair,power_mw,32.4887
+hstx_lane_pair,power_mw,33.6891
 hstx_lane_pair,setup_slack_ns,0.166866
 hstx_lane_pair,synth_cells,7614
 hstx_lane_pair,timed_endpoints,20928
 hstx_lane_pair,wire_length_um,1.3334e+06
-hstx_top,bench_peak_end_ns,332830
-hstx_top,bench_peak_start_ns,330226
+hstx_top,bench_peak_end_ns,1.11058e+06
+hstx_top,bench_peak_start_ns,1.10798e+06
 hstx_top,bench_pulse_latency_cycles,8
-hstx_top,bench_video_accept_pct,94.03
-hstx_top,cell_area_um2,315495
+hstx_top,bench_video_accept_pct,12.72
+hstx_top,cell_area_um2,327557
 hstx_top,core_area_um2,6.70395e+06
 hstx_top,die_area_um2,6.74973e+06
-hstx_top,excepted_endpoints,2862
+hstx_top,excepted_endpoints,2906
 hstx_top,exceptions,17
-hstx_top,hold_slack_ns,0.090383
+hstx_top,hold_slack_ns,0.085878
 hstx_top,max_delays_ns,73.6
 hstx_top,period_ns,7.272
-hstx_top,power_mw,162.529
-hstx_top,setup_slack_ns,0.063935
-hstx_top,synth_cells,6680
-hstx_top,timed_endpoints,19834
-hstx_top,wire_length_um,1.87695e+06
+hstx_top,power_mw,170.302
+hstx_top,setup_slack_ns,0.050638
+hstx_top,synth_cells,6851
+hstx_top,timed_endpoints,20004
+hstx_top,wire_length_um,1.92194e+06

@@ -11,6 +11,19 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Merged and filled top layout](runs/hstx_top_merged.png)
 
+The current sources are commit 3dbf8bc and the records after it. They mend three RTL
+faults of release 1.0.1: a second REPLAY_OLDEST write lost while the first waited for
+queue room, the replay timer counting while REPLAY_TIMEOUT is 0, and reset assertions
+that reached registers of the other clock inside its cycle (runs/reset_reach.rst). `make
+signoff SIGNOFF_FLAGS=--record` at 3dbf8bc (runs lane_pair-r22 and top-r26,
+runs/rtl_mend.rst) gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, and
+every one of the project's own checks passed. The top fails one check, port skew on
+lane_clk at the slow corner (0.537 ns against 0.5, one register), and its video
+acceptance goal is open because lines under 60 beats miss the target. Both stand in
+signoff/pending. **The current sources are therefore not signed off.** The picture
+above is the merged, filled GDS of top-r26, and the target table below gives that run's
+figures. Releases 1.0 and 1.0.1 below were signed off on the earlier RTL.
+
 Release 1.0 is `make signoff` on an empty build folder at commit 5152a22 (runs
 lane_pair-r19 and top-r21), followed by the release bars on each level in the same
 build. Both levels gave SIGNOFF PASS, with and without the release bars, and every one
@@ -21,49 +34,51 @@ build folder at commit b3aff3c (runs lane_pair-r21 and top-r25), followed by the
 release bars on each level in the same build. Both levels gave SIGNOFF PASS, with and
 without the release bars, and every one of the project's own checks passed on the same
 build, flat timing with hold at the slow corner among them. A second clean build at
-the same commit gave the same release manifest (see Release 1.0.1). The picture above
-is the merged, filled GDS of top-r25, and the target table below gives the 1.0.1
-release run's figures.
+the same commit gave the same release manifest (see Release 1.0.1).
 
 **RTL freeze.** The RTL was frozen at commit 3c31529. Every RTL change since then gives
 its reason from a report, a review row or a failing test in its commit message: the
 registered FIFO head (partition setup), the host message pipeline and the functional
 reset registers (top setup and recovery), buffer room checked for each beat (video
 acceptance at the specification's acknowledgment delay), a copy of the take flag and
-the skid buffer's read pointer in each video slice (top setup), and a registered
-mismatch for each descriptor table in the MBIST controller (top setup, review row M1).
+the skid buffer's read pointer in each video slice (top setup), a registered
+mismatch for each descriptor table in the MBIST controller (top setup, review row M1),
+a count of waiting REPLAY_OLDEST writes and a replay timer held at 0 while
+REPLAY_TIMEOUT is 0 (failing tests in test=replay and test=timeout), and reset
+synchronisers that assert at a clock edge for the registers that the other clock
+reads (runs/reset_reach.rst).
 
 ## Targets
 
-Figures come from the release 1.0.1 run at commit b3aff3c (lane_pair-r21, which
-repeats lane_pair-r15's figures, and top-r25): the sign-off command's, recorded in
-runs/signoff.csv, and the project's own checks in the same `make signoff`. In that run
-the four-state simulation, scan shift through all 25 chains, MBIST with SDF delays,
-flat timing and the physical checks passed on the final netlists and databases of both
-levels. Runs are recorded in
+Figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 3dbf8bc
+(lane_pair-r22, which repeats lane_pair-r21's figures, and top-r26): the sign-off
+command's, recorded in runs/signoff.csv, and the project's own checks in the same run.
+In that run reset reach, the four-state simulation, scan shift through all 25 chains,
+MBIST with SDF delays, flat timing and the physical checks passed on the final netlists
+and databases of both levels. The Size rows are still those of release 1.0.1. Runs are recorded in
 [runs/](runs/README.rst), the release attempts in runs/release.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Video accepted without resends | at least 15 of 16 cycles (93.75%) | 94.03% on the worst line length, acknowledgments at the specified 388 cycles | bench test=workload | met |
+| Video accepted without resends | at least 15 of 16 cycles (93.75%) over a frame, whatever the line length | 94.03% on the worst line of 60 beats or more (60 beats); below 60 beats 93.93% (59), 92.86% (50), 91.18% (40), 88.49% (30), 83.57% (20) and 12.72% (1), acknowledgments at the specified 388 cycles | bench test=workload | met on lines of 60 beats or more, not met on shorter lines (signoff/pending) |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r21 sign-off | met |
-| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r21 sign-off | met |
-| Setup, slow corner, top | as above | +0.064 ns (func, mbist), u_tracker.commit_seq[1] to replay_state[1]; release 1.0 +0.112 ns | top-r25 sign-off | met |
-| Hold, top | as above | +0.090 ns at the fast corner, +0.104 ns at the typical corner, +0.159 ns at the slow corner; release 1.0 +0.019 and +0.049 ns | top-r25 sign-off | met |
-| Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst capacitance is 263.4 fF against 300 (u_regs.replay_timeout[5]) and the worst slew 0.429 ns against 0.595 (a descriptor macro's A_BIST_DIN[10]), both at the slow corner | lane_pair-r21, top-r25 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | setup +0.0639 ns (func, mbist) at the slow corner, hold +0.1592 ns at the slow corner and +0.0428 ns at the fast corner (inside u_pair3, at an SRAM endpoint); every top endpoint holds by at least 0.08 ns | `make flat-timing` on top-r25 with lane_pair-r21 | met |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 98 ps, skew 0.439 ns (lane_clk), 0.432 ns (axil_clk), 0.013 ns (fb_clk) | lane_pair-r21, top-r25 sign-off | met |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r25 sign-off | met |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r22 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r22 sign-off | met |
+| Setup, slow corner, top | as above | +0.051 ns (func, mbist), u_regs.replay_timeout[0] to u_regs.timer_taken; release 1.0.1 +0.064 ns | top-r26 sign-off | met |
+| Hold, top | as above | +0.086 ns at the fast corner, +0.140 ns at the typical corner, +0.230 ns at the slow corner | top-r26 sign-off | met |
+| Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst slew is 0.413 ns against 0.595 (a descriptor macro's A_BIST_DIN[11]) and the worst capacitance 25.8 fF against 64 (a descriptor macro's A_DOUT[6]), both at the slow corner | lane_pair-r22, top-r26 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.0506 ns (func, mbist) at the slow corner, hold +0.0889 ns at the slow corner and +0.0420 ns at the fast corner | `make flat-timing` on top-r26 with lane_pair-r22 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 107 ps, skew 0.537 ns (lane_clk, u_framer.state[1] early), 0.233 ns (axil_clk), 0.018 ns (fb_clk) | lane_pair-r22, top-r26 sign-off | not met at the top (signoff/pending) |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r26 sign-off | met |
 | Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r21, `make lane_pair-physical` | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r25 | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r26 | met |
 | Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r21 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.33% (VDD), 0.30% (VSS) at the workload's power (162.5 mW with the four partitions, of which 11.4 mW is the top's clock), six taps a rail on TopMetal2 | top-r25 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 partition nets and 1 top net on release 1.0's GDS and was not run on top-r25 (see Open) | lane_pair-r21, top-r25 sign-off | met by sign-off, see Open |
-| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r21 and top-r25 | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 122.5 um at the top | `make *-physical` on lane_pair-r21 and top-r25 | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r21, top-r25 sign-off | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density) and LVS against the partition views clean | lane_pair-r21, top-r25 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.47% (VDD), 0.45% (VSS) at the workload's power (170.3 mW with the four partitions, of which 14.3 mW is the top's clock), six taps a rail on TopMetal2 | top-r26 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 partition nets and 1 top net on release 1.0's GDS and was not run on top-r26 (see Open) | lane_pair-r22, top-r26 sign-off | met by sign-off, see Open |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r22 and top-r26 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 127.2 um at the top | `make *-physical` on lane_pair-r22 and top-r26 | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r22, top-r26 sign-off | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density) and LVS against the partition views clean | lane_pair-r22, top-r26 sign-off | met |
 | Size | about 78,000 placed cells, 18 SRAMs (an estimate) | 47,978 placed logic cells (37,136 synthesized) and 18 SRAMs, below the estimate (see Size) | lane_pair-r21, top-r25 | reported |
 
 Every standard cell without fillers, as placed after routing, for the integrator's
@@ -192,6 +207,13 @@ and do not make up the difference to the plan.
 
 Closed:
 
+- The three RTL faults of release 1.0.1 are mended at commit 3dbf8bc: every
+  REPLAY_OLDEST write queues its own replay, the replay timer holds at 0 while
+  REPLAY_TIMEOUT is 0 (each with a bench case that fails on the old tracker), and no
+  reset synchroniser's asynchronous clear reaches a register of the other clock
+  (`make reset-reach` in CI, 34 registers before and 0 after, runs/reset_reach.rst).
+  The partition is signed off again at that commit (lane_pair-r22), and every own check
+  passed on top-r26.
 - Specification, interface description and review table in doc/, with the rows of
   three later reviews (the registered FIFO head, the per-beat room rule and the MBIST
   compare stage).
@@ -284,6 +306,22 @@ Closed:
 
 Open:
 
+- The top at commit 3dbf8bc (top-r26) is not signed off. Port skew on lane_clk at the
+  slow corner is 0.537 ns against 0.5 in func and mbist, because u_framer.state[1] is
+  clocked 0.54 ns before the mean of the port registers. No ECO on its clock pin has
+  been written, and why the tree stage left it early was not traced (signoff/pending,
+  runs/rtl_mend.rst).
+- Video acceptance misses the requirement on lines under 60 beats: 93.93% at 59 beats,
+  83.57% at 20 and 12.72% on 1-beat lines, where the tracker's one acknowledgment every
+  seven cycles binds as well. Every packet adds three words to its line, and a packet
+  never holds more than one line (signoff/pending, specification section Packet
+  overhead and throughput).
+- make release, make handoff, make manifest and make gatesim-seeds were not run at
+  commit 3dbf8bc, and no second clean build was made of it.
+- scripts/reset_reach.py follows clocks, not resets. Registers of one clock on
+  different resets (write_ready into the command toggles, the lane ready outputs into
+  the centre units) are not listed, and the power-on reset still closes the clock gate
+  at any point of a lane cycle (runs/reset_reach.rst).
 - The top's route stage spends most of its time in single-worker guides tiles
   iterations at the descriptor macros' pin edges, where the strip's long nets cross the
   macros on Metal5. It took 67 minutes in top-r20 and 2 h 42 min in top-r21 on the same
@@ -301,7 +339,8 @@ Open:
 - The top's ECO cannot judge setup towards the divided AXI clocks, since with its
   three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
-- The top's worst setup path (+0.064 ns on top-r25) runs from a gated register, whose
+- The top's setup margin is thin: +0.051 ns on top-r26, from u_regs.replay_timeout[0]
+  to u_regs.timer_taken. The worst path of top-r25 (+0.064 ns) runs from a gated register, whose
   clock comes through the clock gate's delay chain, to a register on the register tree
   that is clocked 0.9 ns earlier, and it also passes two delay cells of the tree stage's
   hold repair.
@@ -333,11 +372,11 @@ The test command, which CI runs on a clean checkout, is:
     bash .ci/run
 
 It runs `make ci`: the sign-off command's lock, design, bench, coverage and mutants checks
-at both levels, the partition's flow through placement with its placed-design gate and
-floorplan check, the partition's views, early sign-off of both levels, the top's flow
-through placement with its floorplan check, and the four-state and scan shift simulations
-of the placed netlists, and the release manifest's cases. It passed in 531 s
-on a clean clone of commit 7de38f3, with an empty HOME.
+at both levels, the reset reach check with its bad case, the partition's flow through
+placement with its placed-design gate and floorplan check, the partition's views, early
+sign-off of both levels, the top's flow through placement with its floorplan check, the
+four-state and scan shift simulations of the placed netlists, and the release manifest's
+cases. It passed in 639 s on a clean clone of commit 3dbf8bc, with an empty HOME.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
@@ -363,6 +402,7 @@ fill, and 23 minutes for its sign-off, and the own checks followed in 12 minutes
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
 | `make lane_pair-physical`, `make top-physical` | utilization, channels, decap share and spare-cell distance |
 | `make mutant-proofs` | sequential equivalence proofs of the mutants that no port can show |
+| `make reset-reach` | the registers of another clock that each reset synchroniser's asynchronous clear reaches, which must be none |
 | `make physical-cases`, `make flat-timing-cases`, `make scan-shift-cases`, `make sdf-cases` | the checks on their bad inputs |
 | `make handoff` | the hand-off views of both levels, each read back |
 | `make layout-image` | a picture of the merged, filled top GDS (runs/hstx_top_merged.png) |
