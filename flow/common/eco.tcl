@@ -169,6 +169,131 @@ proc relay_clock_pins {net iterms index} {
   [[lindex $iterms 0] getNet] setSigType CLOCK
 }
 
+# PORT REGISTER CLOCK ARRIVALS
+# Sign-off holds the clock arrival of each register on a port path within 0.5 ns of the
+# mean over those registers of its clock, at every corner. The tree stage delays early
+# port registers (post_cts.tcl), but it traces only four cells from each port and leaves
+# out the scan ports, while sign-off also counts the last register of each chain, whose
+# Q drives scan_out in the functional mode. In run top-r26 that register of chain 4,
+# u_framer.state[1], was clocked at 2.297 ns against the mean of 2.834 ns at the slow
+# corner. Here every register reached from a port through logic alone is counted, the
+# scan inputs, scan enable, test mode and resets left out as sign-off leaves them (574
+# of its 578 lane_clk port registers were found so without the scan outputs). Arrivals
+# are the slow corner's, the latest of the three. Registers more than ECO_PORT_EARLY_NS
+# ahead of the mean get a buffer stage on their clock pins, shared by the early pins of
+# one clock net, for up to three stages.
+proc port_cone {net direction} {
+  set found [dict create]
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
+        continue
+      }
+      if {$direction eq "in" && [$iterm isInputSignal]} {
+        if {[$master isSequential]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+        if {[$master isSequential]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+if {[env_var_exists_and_non_empty ECO_PORT_EARLY_NS]} {
+  set port_registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set uncounted 0
+    foreach pattern $::env(ECO_PORT_UNCOUNTED) {
+      if {[string match $pattern [$bterm getName]]} {
+        set uncounted 1
+      }
+    }
+    if {$uncounted} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    foreach name [port_cone $net $direction] {
+      dict set port_registers $name 1
+    }
+  }
+  # Sorted by name, so that the buffers come out the same from one run to the next.
+  set port_registers [lsort [dict keys $port_registers]]
+  set port_buffers 0
+  foreach stage {1 2 3} {
+    set arrivals [dict create]
+    foreach name $port_registers {
+      set pin [sta::find_pin "$name/CLK"]
+      if {$pin eq ""} {
+        continue
+      }
+      set clocks [sta::get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        continue
+      }
+      dict lappend arrivals [get_full_name [lindex $clocks 0]] [list $name [get_property $pin arrival_max_rise]]
+    }
+    if {[dict size $arrivals] == 0} {
+      utl::error FLW 980 "no clocked port register found"
+    }
+    set early [dict create]
+    dict for {clock entries} $arrivals {
+      set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+      set worst 0.0
+      foreach entry $entries {
+        lassign $entry name arrival
+        set worst [expr {max($worst, $mean - $arrival)}]
+        if {$arrival < $mean - $::env(ECO_PORT_EARLY_NS)} {
+          set iterm [[$block findInst $name] findITerm CLK]
+          dict lappend early [[$iterm getNet] getName] $iterm
+          puts [format "ECO: stage %d, port register %s of %s clocked at %.3f ns, mean %.3f ns" \
+            $stage $name $clock $arrival $mean]
+        }
+      }
+      puts [format "ECO: stage %d, %d %s port registers, mean %.3f ns, earliest %.3f ns ahead" \
+        $stage [llength $entries] $clock $mean $worst]
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net_name iterms} $early {
+      relay_clock_pins [$block findNet $net_name] [lrange $iterms 0 7] port_$port_buffers
+      incr port_buffers
+    }
+  }
+  puts "ECO: $port_buffers buffers ahead of early port registers"
+}
+
+# Slew rounds.
 set clock_slew_limit [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-3}]
 set relays 0
 foreach round {1 2 3 4} {

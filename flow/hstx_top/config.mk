@@ -198,3 +198,10 @@ export ECO_ELECTRICAL_MARGIN = 10
 # those paths took 0.46 ns, and an sg13g2_buf_8 drives 110 fF in about 0.15 ns.
 export ECO_SLOW_DRIVER_NS = 0.6
 export ECO_SLOW_DRIVER_CLOCKS = lane_clk
+# Port registers more than 0.4 ns ahead of their clock's mean arrival get a clock buffer
+# stage (see eco.tcl). The session's slow-corner arrivals read about 5% above sign-off's
+# (2.412 against 2.297 ns at u_framer.state[1], run top-r26), so 0.4 ns here is about
+# 0.38 ns there, against the limit of 0.5 ns. The ports named below reach no port
+# register in sign-off's count.
+export ECO_PORT_EARLY_NS = 0.4
+export ECO_PORT_UNCOUNTED = scan_in* scan_en scan_mode *rst_n s_axil_aresetn
