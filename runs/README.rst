@@ -604,6 +604,26 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 327,557 with decap
      - `rtl_mend.rst`
+   * - lane_pair-r23
+     - partition, make signoff at 225a0d3 (partition inputs of release 1.0.1)
+     - ECO, views, fill, sign-off with --record (SIGNOFF PASS, 28 checks)
+     - +0.167 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 378,642 with decap
+     - `rtl_mend.rst`
+   * - top-r27
+     - top, port skew ECO (225a0d3) on the routed database of top-r26, views of lane_pair-r23
+     - ECO in two rounds (10 clock buffers ahead of early port registers, 43 flat hold cells), fill, sign-off with --record; own checks pass, flat setup +0.049 ns, hold +0.091 ns slow and +0.042 ns fast
+     - +0.049 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 328,045 with decap
+     - `rtl_mend.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -629,7 +649,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r26 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r27 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

@@ -11,18 +11,23 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Merged and filled top layout](runs/hstx_top_merged.png)
 
-The current sources are commit 3dbf8bc and the records after it. They mend three RTL
-faults of release 1.0.1: a second REPLAY_OLDEST write lost while the first waited for
-queue room, the replay timer counting while REPLAY_TIMEOUT is 0, and reset assertions
-that reached registers of the other clock inside its cycle (runs/reset_reach.rst). `make
-signoff SIGNOFF_FLAGS=--record` at 3dbf8bc (runs lane_pair-r22 and top-r26,
-runs/rtl_mend.rst) gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, and
-every one of the project's own checks passed. The top fails one check, port skew on
-lane_clk at the slow corner (0.537 ns against 0.5, one register), and its video
-acceptance goal is open because lines under 60 beats miss the target. Both stand in
-signoff/pending. **The current sources are therefore not signed off.** The picture
-above is the merged, filled GDS of top-r26, and the target table below gives that run's
-figures. Releases 1.0 and 1.0.1 below were signed off on the earlier RTL.
+The current sources are commit 964fd4f and the records after it. The RTL is that of
+commit 3dbf8bc, which mends three RTL faults of release 1.0.1: a second REPLAY_OLDEST
+write lost while the first waited for queue room, the replay timer counting while
+REPLAY_TIMEOUT is 0, and reset assertions that reached registers of the other clock
+inside its cycle (runs/reset_reach.rst). `make signoff SIGNOFF_FLAGS=--record` at
+3dbf8bc (runs lane_pair-r22 and top-r26) signed off the partition; the top failed port
+skew on lane_clk (0.537 ns against 0.5, one scan chain's last register). Commit 225a0d3
+gives the top's ECO a clock buffer stage ahead of early port registers. On the routed
+database of top-r26 it made top-r27, with port skew 0.404 ns, and every one of the
+project's own checks passed on it and on the partition lane_pair-r23 (runs/rtl_mend.rst).
+The sign-off command, run again at 964fd4f with the port skew row taken out of
+signoff/pending, gave SIGNOFF OPEN for top-r27: 29 checks pass and goals is open. The top's video acceptance goal is open because lines under 60
+beats miss the target, and stands in signoff/pending. **The current sources are
+therefore not signed off.** A whole clean `make signoff` at 964fd4f, which routes the
+top again, was not run. The picture above is the merged, filled GDS of top-r27, and
+the target table below gives that run's figures. Releases 1.0 and 1.0.1 below were
+signed off on the earlier RTL.
 
 Release 1.0 is `make signoff` on an empty build folder at commit 5152a22 (runs
 lane_pair-r19 and top-r21), followed by the release bars on each level in the same
@@ -50,10 +55,11 @@ reads (runs/reset_reach.rst).
 
 ## Targets
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 3dbf8bc
-(lane_pair-r22, which repeats lane_pair-r21's figures, and top-r26): the sign-off
-command's, recorded in runs/signoff.csv, and the project's own checks in the same run.
-In that run reset reach, the four-state simulation, scan shift through all 25 chains,
+Figures come from lane_pair-r23 (`make signoff SIGNOFF_FLAGS=--record` at commit
+225a0d3, which repeats lane_pair-r21's figures) and top-r27 (the top's ECO of 225a0d3 on
+top-r26's routed database, signed off with --record at commit 964fd4f): the sign-off
+command's, recorded in runs/signoff.csv, and the project's own checks on the same
+databases. There reset reach, the four-state simulation, scan shift through all 25 chains,
 MBIST with SDF delays, flat timing and the physical checks passed on the final netlists
 and databases of both levels. The Size rows are still those of release 1.0.1. Runs are recorded in
 [runs/](runs/README.rst), the release attempts in runs/release.rst.
@@ -62,23 +68,23 @@ and databases of both levels. The Size rows are still those of release 1.0.1. Ru
 |---|---|---|---|---|
 | Video accepted without resends | at least 15 of 16 cycles (93.75%) over a frame, whatever the line length | 94.03% on the worst line of 60 beats or more (60 beats); below 60 beats 93.93% (59), 92.86% (50), 91.18% (40), 88.49% (30), 83.57% (20) and 12.72% (1), acknowledgments at the specified 388 cycles | bench test=workload | met on lines of 60 beats or more, not met on shorter lines (signoff/pending) |
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
-| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r22 sign-off | met |
-| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r22 sign-off | met |
-| Setup, slow corner, top | as above | +0.051 ns (func, mbist), u_regs.replay_timeout[0] to u_regs.timer_taken; release 1.0.1 +0.064 ns | top-r26 sign-off | met |
-| Hold, top | as above | +0.086 ns at the fast corner, +0.140 ns at the typical corner, +0.230 ns at the slow corner | top-r26 sign-off | met |
-| Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst slew is 0.413 ns against 0.595 (a descriptor macro's A_BIST_DIN[11]) and the worst capacitance 25.8 fF against 64 (a descriptor macro's A_DOUT[6]), both at the slow corner | lane_pair-r22, top-r26 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | setup +0.0506 ns (func, mbist) at the slow corner, hold +0.0889 ns at the slow corner and +0.0420 ns at the fast corner | `make flat-timing` on top-r26 with lane_pair-r22 | met |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 107 ps, skew 0.537 ns (lane_clk, u_framer.state[1] early), 0.233 ns (axil_clk), 0.018 ns (fb_clk) | lane_pair-r22, top-r26 sign-off | not met at the top (signoff/pending) |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r26 sign-off | met |
+| Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.167 ns, every mode | lane_pair-r23 sign-off | met |
+| Hold, fast corner, partition | 50 ps uncertainty | +0.049 ns | lane_pair-r23 sign-off | met |
+| Setup, slow corner, top | as above | +0.049 ns (func, mbist), u_tracker.oldest_seq[5] to u_regs.timer_taken; release 1.0.1 +0.064 ns | top-r27 sign-off | met |
+| Hold, top | as above | +0.087 ns at the fast corner, +0.142 ns at the typical corner, +0.227 ns at the slow corner | top-r27 sign-off | met |
+| Slew, capacitance, fanout | the cells' limits | met at both levels; at the top the worst slew is 0.413 ns against 0.595 (a descriptor macro's A_BIST_DIN[11]) and the worst capacitance 25.8 fF against 64 (a descriptor macro's A_DOUT[6]), both at the slow corner | lane_pair-r23, top-r27 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.0486 ns (func, mbist) at the slow corner, hold +0.0905 ns at the slow corner and +0.0419 ns at the fast corner | `make flat-timing` on top-r27 with lane_pair-r23 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 57 ps, skew 0.115 ns; top 107 ps, skew 0.404 ns (lane_clk, u_tracker.write_ptr[9] late), 0.233 ns (axil_clk), 0.018 ns (fb_clk) | lane_pair-r23, top-r27 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r27 sign-off | met |
 | Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r21, `make lane_pair-physical` | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r26 | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r27 | met |
 | Static IR drop, partition share | 0.5% | 0.050% (VSS), 0.025% (VDD), workload power 32.5 mW | lane_pair-r21 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.47% (VDD), 0.45% (VSS) at the workload's power (170.3 mW with the four partitions, of which 14.3 mW is the top's clock), six taps a rail on TopMetal2 | top-r26 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 partition nets and 1 top net on release 1.0's GDS and was not run on top-r26 (see Open) | lane_pair-r22, top-r26 sign-off | met by sign-off, see Open |
-| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r22 and top-r26 | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 127.2 um at the top | `make *-physical` on lane_pair-r22 and top-r26 | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r22, top-r26 sign-off | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density) and LVS against the partition views clean | lane_pair-r22, top-r26 sign-off | met |
+| Static IR drop, top share | 1.1% | 0.47% (VDD), 0.45% (VSS) at the workload's power (170.5 mW with the four partitions, of which 14.5 mW is the top's clock), six taps a rail on TopMetal2 | top-r27 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the kit's antenna deck as issued was run on the partition's GDS only (lane_pair-r14, clean); a stricter reading of that deck marks 7 partition nets and 1 top net on release 1.0's GDS and was not run on top-r27 (see Open) | lane_pair-r23, top-r27 sign-off | met by sign-off, see Open |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r23 and top-r27 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 127.2 um at the top | `make *-physical` on lane_pair-r23 and top-r27 | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r23, top-r27 sign-off | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density) and LVS against the partition views clean | lane_pair-r23, top-r27 sign-off | met |
 | Size | about 78,000 placed cells, 18 SRAMs (an estimate) | 47,978 placed logic cells (37,136 synthesized) and 18 SRAMs, below the estimate (see Size) | lane_pair-r21, top-r25 | reported |
 
 Every standard cell without fillers, as placed after routing, for the integrator's
@@ -212,8 +218,13 @@ Closed:
   REPLAY_TIMEOUT is 0 (each with a bench case that fails on the old tracker), and no
   reset synchroniser's asynchronous clear reaches a register of the other clock
   (`make reset-reach` in CI, 34 registers before and 0 after, runs/reset_reach.rst).
-  The partition is signed off again at that commit (lane_pair-r22), and every own check
-  passed on top-r26.
+  The partition is signed off again (lane_pair-r22 at that commit, lane_pair-r23 at
+  225a0d3), and every own check passed on top-r26 and top-r27.
+- Port skew at the top: the top's ECO gives a clock buffer stage to port registers
+  more than 0.4 ns ahead of their clock's mean arrival, counting the last register of
+  each scan chain as sign-off does (commit 225a0d3). Top-r27 reads 0.404 ns on lane_clk
+  at the slow corner, against 0.537 ns in top-r26 and the limit of 0.5
+  (runs/rtl_mend.rst). The tree stage's own balancing still leaves the scan ports out.
 - Specification, interface description and review table in doc/, with the rows of
   three later reviews (the registered FIFO head, the per-beat room rule and the MBIST
   compare stage).
@@ -306,18 +317,17 @@ Closed:
 
 Open:
 
-- The top at commit 3dbf8bc (top-r26) is not signed off. Port skew on lane_clk at the
-  slow corner is 0.537 ns against 0.5 in func and mbist, because u_framer.state[1] is
-  clocked 0.54 ns before the mean of the port registers. No ECO on its clock pin has
-  been written, and why the tree stage left it early was not traced (signoff/pending,
-  runs/rtl_mend.rst).
+- The top is not signed off: goals is open on video acceptance (next item). Top-r27
+  was made by the ECO of commit 225a0d3 on the routed database of top-r26; a whole
+  clean `make signoff` at the current commit, which routes the top again (about 5
+  hours here), was not run, so that build's figures are not shown.
 - Video acceptance misses the requirement on lines under 60 beats: 93.93% at 59 beats,
   83.57% at 20 and 12.72% on 1-beat lines, where the tracker's one acknowledgment every
   seven cycles binds as well. Every packet adds three words to its line, and a packet
   never holds more than one line (signoff/pending, specification section Packet
   overhead and throughput).
 - make release, make handoff, make manifest and make gatesim-seeds were not run at
-  commit 3dbf8bc, and no second clean build was made of it.
+  commit 3dbf8bc or later, and no second clean build was made.
 - scripts/reset_reach.py follows clocks, not resets. Registers of one clock on
   different resets (write_ready into the command toggles, the lane ready outputs into
   the centre units) are not listed, and the power-on reset still closes the clock gate
@@ -339,7 +349,7 @@ Open:
 - The top's ECO cannot judge setup towards the divided AXI clocks, since with its
   three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
   sign-off judges those paths.
-- The top's setup margin is thin: +0.051 ns on top-r26, from u_regs.replay_timeout[0]
+- The top's setup margin is thin: +0.049 ns on top-r27, from u_tracker.oldest_seq[5]
   to u_regs.timer_taken. The worst path of top-r25 (+0.064 ns) runs from a gated register, whose
   clock comes through the clock gate's delay chain, to a register on the register tree
   that is clocked 0.9 ns earlier, and it also passes two delay cells of the tree stage's
@@ -376,7 +386,7 @@ at both levels, the reset reach check with its bad case, the partition's flow th
 placement with its placed-design gate and floorplan check, the partition's views, early
 sign-off of both levels, the top's flow through placement with its floorplan check, the
 four-state and scan shift simulations of the placed netlists, and the release manifest's
-cases. It passed in 639 s on a clean clone of commit 3dbf8bc, with an empty HOME.
+cases. It passed in 645 s on a clean clone of commit 964fd4f, with an empty HOME.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
