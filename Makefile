@@ -62,10 +62,10 @@ ci: function bench-mutants antenna-strict-cases fill-gds-check reset-reach lane_
 # the sign-off command on each level in full and the project's own checks. The
 # partition's sign-off runs on fewer cores beside the top's flow. Every step runs, and the
 # target fails at the end if any step failed. The partition's strict antenna reading runs
-# beside the top's flow, and the decks on the top's block edges after its sign-off.
-# SIGNOFF_FLAGS passes --record to both
-# sign-off runs. The command takes --release only in a run without --record, so the
-# release bars are applied by `make release` on the same build.
+# beside the top's flow, and the top's strict reading and the decks on its block edges
+# after its sign-off. SIGNOFF_FLAGS passes --record to both sign-off runs. The command
+# takes --release only in a run without --record, so the release bars are applied by
+# `make release` on the same build.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_PAIR_CORES ?= 6
 SIGNOFF_FLAGS ?=
@@ -85,7 +85,7 @@ signoff: lock
 	tail -n 1 $(SIGNOFF_OUT)/lane_pair_antenna_strict.log; \
 	signoff run signoff/hstx_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hstx_top || status=1; \
 	for check in reset-reach xcheck-final scan-shift-final mbist-netlist flat-timing lane_pair-physical top-physical \
-	  top-edge-drc; do \
+	  top-antenna-strict top-edge-drc; do \
 	  $(MAKE) $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -18,6 +18,7 @@ foreach fill [$block getFills] {
 # reads as diagonal wires (DRT-1010). The parasitics of the routed database are
 # therefore extracted in a session of their own (eco_extract.tcl) and read here.
 source [file join [file dirname [info script]] eco_parasitics.tcl]
+source [file join [file dirname [info script]] slow_drivers.tcl]
 read_corner_spefs eco_before
 
 # With several corners loaded, a divided clock takes the slow corner's latency up to
@@ -468,31 +469,38 @@ if {[env_var_equals ECO_SIZING_ONLY 1]} {
   # flow had estimated at +0.26 ns at global route. On each path that still lies inside
   # ECO_SETUP_MARGIN between two clocks of ECO_SLOW_DRIVER_CLOCKS, every driver whose
   # cell delay exceeds ECO_SLOW_DRIVER_NS gets a buffer at its output pin, as a pin over
-  # its slew limit does above. Paths to the AXI clocks are left out: in this session
-  # their generated clocks' latency mixes the corners, and setup into s_axil_rdata read
-  # -0.61 ns here where sign-off read +0.99 ns.
+  # its slew limit does above. Paths of the AXI clocks are judged in a session of their
+  # own: in this one their generated clocks' latency mixes the corners, and setup into
+  # s_axil_rdata read -0.61 ns here where sign-off read +0.99 ns.
   if {[env_var_exists_and_non_empty ECO_SLOW_DRIVER_NS]} {
-    set slow_drivers [dict create]
-    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-                        -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-      set start_clock [get_property $path_end startpoint_clock]
-      set end_clock [get_property $path_end endpoint_clock]
-      if {$start_clock eq "" || $end_clock eq "" ||
-          [get_name $start_clock] ni $::env(ECO_SLOW_DRIVER_CLOCKS) ||
-          [get_name $end_clock] ni $::env(ECO_SLOW_DRIVER_CLOCKS)} {
-        continue
-      }
-      set previous ""
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {$previous ne "" && [get_property $pin direction] eq "output" &&
-            ![$pin is_top_level_port] && $arrival - $previous > $::env(ECO_SLOW_DRIVER_NS)} {
-          dict set slow_drivers [get_full_name $pin] \
-            [list [format %.3f [expr {$arrival - $previous}]] [get_full_name [$path_end pin]]]
+    set slow_drivers [slow_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_SLOW_DRIVER_NS) \
+      $::env(ECO_SLOW_DRIVER_CLOCKS) $::env(ECO_SLOW_DRIVER_CLOCKS)]
+
+    # Drivers that the session with the slow corner alone found at this round's start on
+    # the other paths (eco_slow_drivers.tcl). In run top-r28 an sg13g2_nor4_2 on
+    # 149 fF took 1.60 ns from u_regs.replay_timeout[0] (axil_clk) to
+    # u_tracker.count_timer, which missed setup at sign-off by 0.119 ns.
+    if {[env_var_exists_and_non_empty ECO_SLOW_DRIVER_LIST]} {
+      set channel [open $::env(ECO_SLOW_DRIVER_LIST)]
+      foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} {
+          continue
         }
-        set previous $arrival
+        if {![regexp {^(\S+) ([0-9.]+) (\S+)$} $line -> name delay endpoint]} {
+          utl::error FLW 981 "line not parsed in $::env(ECO_SLOW_DRIVER_LIST): $line"
+        }
+        if {[dict exists $slow_drivers $name]} {
+          continue
+        }
+        # A rebuffer chain taken out above can hold a listed driver.
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+        if {[string match rebuffer* $inst_name] && [$block findInst $inst_name] eq "NULL"} {
+          puts "ECO: listed slow driver $name was taken out with a rebuffer chain"
+          continue
+        }
+        dict set slow_drivers $name [list $delay $endpoint]
       }
+      close $channel
     }
     dict for {name item} $slow_drivers {
       lassign $item delay endpoint

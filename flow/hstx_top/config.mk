@@ -194,9 +194,11 @@ export ECO_SIZING_ONLY = 1
 # A pin within 10% of its slew or capacitance limit is sized too, since the rerouting of
 # the last round can move a net past its limit unseen.
 export ECO_ELECTRICAL_MARGIN = 10
-# A driver slower than 0.6 ns on a lane_clk path inside the setup margin gets a buffer
-# (see eco.tcl). The one found, an xor2_1 on 110 fF, took 1.15 ns; the next slowest on
-# those paths took 0.46 ns, and an sg13g2_buf_8 drives 110 fF in about 0.15 ns.
+# A driver slower than 0.6 ns on a path inside the setup margin gets a buffer (see
+# eco.tcl). The one found, an xor2_1 on 110 fF, took 1.15 ns; the next slowest on
+# those paths took 0.46 ns, and an sg13g2_buf_8 drives 110 fF in about 0.15 ns. The ECO
+# session judges the paths within lane_clk, and a session with the slow corner alone
+# judges the rest (eco_slow_drivers.tcl).
 export ECO_SLOW_DRIVER_NS = 0.6
 export ECO_SLOW_DRIVER_CLOCKS = lane_clk
 # Port registers more than 0.4 ns ahead of their clock's mean arrival get a clock buffer

@@ -65,7 +65,7 @@ top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
-	rm -f $(TOP_ECO_RESULTS)/eco_hold_*.txt $(TOP_ECO_RESULTS)/eco_flat_*.txt
+	rm -f $(TOP_ECO_RESULTS)/eco_hold_*.txt $(TOP_ECO_RESULTS)/eco_flat_*.txt $(TOP_ECO_RESULTS)/eco_slow_*.txt
 	for round in $$(seq $(TOP_ECO_MAX_ROUNDS)); do \
 	  if [ $$round -gt $(TOP_ECO_ROUNDS) ]; then \
 	    judged=$(TOP_ECO_RESULTS)/eco_hold_$$((round - 1)).txt; \
@@ -75,12 +75,16 @@ top-eco: top-final
 	  fi; \
 	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
 	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract_$$round ECO_ROUND=$$round || exit 1; \
+	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco_slow_drivers.tcl RUN_LOG_NAME_STEM=6_0_slow_$$round ECO_ROUND=$$round \
+	    CORNERS=slow ECO_SLOW_DRIVER_LIST=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_slow_$$round.txt || exit 1; \
+	  test -f $(TOP_ECO_RESULTS)/eco_slow_$$round.txt || exit 1; \
 	  if [ $$round -eq 1 ]; then \
 	    $(TOP_ECO_FLAT) --top-netlist $(TOP_ECO_RESULTS)/eco_before.v --top-spef $(TOP_ECO_RESULTS)/eco_before \
 	      --work $(TOP_WORK)/eco_flat/0 --list $(TOP_ECO_RESULTS)/eco_flat_0.txt --judged /dev/null || exit 1; \
 	  fi; \
 	  $(TOP_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round \
-	    ECO_FLAT_HOLD_LIST=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_flat_$$((round - 1)).txt || exit 1; \
+	    ECO_FLAT_HOLD_LIST=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_flat_$$((round - 1)).txt \
+	    ECO_SLOW_DRIVER_LIST=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_slow_$$round.txt || exit 1; \
 	  test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || exit 1; \
 	  $(TOP_ECO_FLAT) --top-netlist $(TOP_ECO_RESULTS)/eco_after.v --top-spef $(TOP_ECO_RESULTS)/eco_after \
 	    --work $(TOP_WORK)/eco_flat/$$round --list $(TOP_ECO_RESULTS)/eco_flat_$$round.txt \
