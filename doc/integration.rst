@@ -372,12 +372,9 @@ Item                Figure
 top route time      the top's route stage with its antenna loop took 67
                     minutes in top-r20 and 2 h 42 min in top-r21, on the
                     same inputs
-stricter antenna    the partition passes it since diodes stand beside
-reading             every SRAM input pin (lane_pair-r24); not run on the
-                    merged top
-filler rules at     top-r27's merged GDS breaks the kit's filler rules
-the partition       along the partition edges; the flow now keeps its fill
-edges               off them, but no top has been built with that yet
+video acceptance    the top's goals check stays open: lines under 60 beats
+of short lines      miss 15 of 16 cycles (12.72% on 1-beat lines), so the
+                    current top (top-r29) gives SIGNOFF OPEN, not PASS
 flat hold margin    release 1.0: +0.009 ns at the fast corner from
                     vid_tdata[122] to its skid buffer register (sign-off of
                     the top alone reads +0.019 ns); release 1.0.1 (top-r25):

@@ -644,6 +644,16 @@ and hold is not judged before the clock tree.
      - 0, DRC and LVS clean (sign-off)
      - 327,116 with decap
      - `layout_faults.rst`
+   * - top-r29
+     - top, ECO (b2b2b8a) with slow drivers of the AXI-clock paths judged at the slow corner alone, on top-r28's routed database
+     - ECO in two rounds, fill, sign-off with --record (SIGNOFF OPEN, goals open); own checks, strict antenna reading and top-edge-drc pass
+     - +0.147 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0, DRC and LVS clean (sign-off)
+     - 327,231 with decap
+     - `top_axil_setup.rst`
    * - netlist-checks
      - both
      - four-state and scan shift simulation of the placed netlists
@@ -669,7 +679,7 @@ The placement pictures are ``hstx_lane_pair_place.png`` (run lane_pair-r2) and
 ``hstx_top_place.png`` (run top-r2). ``hstx_lane_pair_route.png`` and
 ``hstx_top_route.png`` show the routed partition of run lane_pair-r13 after its ECO and
 the routed top of run top-r14 after its ECO, drawn by ``scripts/route_image.tcl`` without
-the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r28 with
+the TopMetal grid. ``hstx_top_merged.png`` is the merged and filled GDS of top-r29 with
 its four partitions, drawn by ``make layout-image``. Rows from lane_pair-r6 on read the flow's final report or the sign-off command as
 marked. Sign-off times setup at the slow corner with maximum RC and hold at the fast
 corner with minimum RC, which the flow does not.

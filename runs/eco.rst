@@ -142,9 +142,14 @@ corner delay (``lane_clk`` input 0.050 ns against 0.121, the divider gate's GCLK
 against 0.194), and only the cells after the gate take the slow delay. The capture
 clock is therefore 1.27 ns early, which is the whole difference. It is the same fault
 of the tool as the one that the ECO already avoids for hold towards ``axil_clk`` and
-``s_axil_aclk`` (ECO_HOLD_UNREAD_CLOCKS). The ECO does not yet leave setup towards
-these clocks to a single-corner session either. In round 2 of top-r17 the repair found 7
+``s_axil_aclk`` (ECO_HOLD_UNREAD_CLOCKS). In round 2 of top-r17 the repair found 7
 violating endpoints, all on this divided clock's read data, sized 12 cells and left the
 slack at -0.841 ns (its log), and sign-off, which reads one corner at a time, passed
-them at +0.457 ns. The ECO's setup repair towards the divided clocks is therefore blind,
-and a real setup miss there would be left to sign-off to find.
+them at +0.457 ns.
+
+The sizing repair still runs on these paths in the three-corner session. Since top-r29
+each round also runs ``flow/common/eco_slow_drivers.tcl`` with the slow corner alone
+before the ECO session. It lists every driver slower than 0.6 ns on a setup path inside
+the 0.15 ns margin that starts or ends on a clock other than ``lane_clk``, and the ECO
+buffers those drivers at their output pins as it does the slow ``lane_clk`` drivers.
+That session found the NOR4 that failed top-r28's sign-off (runs/top_axil_setup.rst).

@@ -149,9 +149,9 @@ pending row, and slack fails on one path from the divided AXI clock::
       to u_tracker.count_timer$_DFF_PN0_/D; 2 of 5154 endpoints miss, by 0.1305 ns in all
 
 On that path a NOR4 (_8251_, sg13g2_nor4_2) drives 149 fF with a 1.97 ns slew and takes
-1.60 ns. The ECO does not judge paths from the AXI clock, which it reads 1.3 ns worse
-than sign-off (runs/eco.rst), so nothing sized that gate. The miss stands in
-signoff/pending.
+1.60 ns. The ECO did not judge paths from the AXI clock, which it reads 1.3 ns worse
+than sign-off (runs/eco.rst), so nothing buffered that gate. Run top-r29 mends it
+(runs/top_axil_setup.rst).
 
 ``make top-edge-drc`` passed on the top's filled GDS: 24 bands, no marker outside the
 cut lines and the kit's macros, and ``make edge-drc-cases`` found the filler planted
@@ -159,8 +159,9 @@ across a partition edge in a copy of it. Reset reach, the four-state simulation,
 shift through all 25 chains, MBIST with SDF delays and the physical checks of both
 levels passed. Flat timing failed setup in func and mbist at the slow corner on the same
 path (-0.112 ns), with hold at +0.132 ns (slow) and +0.044 ns (fast). The strict antenna
-reading of the top's GDS was started after these records and is not reported. Every one of the top's 432 SRAM input pins has a diode
-on its net.
+reading was not run on top-r28's GDS. On top-r29, the same route after a further ECO,
+it found no marker (runs/top_axil_setup.rst). Every one of the top's 432 SRAM input
+pins has a diode on its net.
 
 ==============================  ===================  ===================
 Figure (sign-off)               top-r27              top-r28

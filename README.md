@@ -22,14 +22,16 @@ wires. The bench reads EVENTS back after each clear (runs/layout_faults.rst).
 
 The partition from these sources is lane_pair-r24: its flow to GDS, then the sign-off
 command with --record, gave SIGNOFF PASS (28 checks), and the strict antenna reading
-and the physical checks passed on it. The top built on its views is top-r28. Its
-sign-off with --record gave SIGNOFF FAIL: 28 checks pass, DRC and LVS among them, goals
-is open on video acceptance as before, and setup misses by 0.119 ns on one path from the
-divided AXI clock into the tracker, which the top's ECO does not repair. Both items
-stand in signoff/pending, so **the top is not signed off at the current sources**. The
-kit's main and extra decks pass along every block edge of its merged GDS, where top-r27
-broke the filler rules (runs/layout_faults.rst). The picture above is top-r28's merged,
-filled GDS. Releases 1.0 and 1.0.1 below were signed off on the earlier RTL.
+and the physical checks passed on it. The top built on its views is top-r29, whose ECO
+since commit b2b2b8a also buffers slow drivers on the divided AXI clock's paths, judged
+with the slow corner alone (runs/top_axil_setup.rst). Its sign-off with --record gave
+SIGNOFF OPEN: 29 checks pass, DRC, LVS and slack among them, and goals is open on video
+acceptance of short lines, which stands in signoff/pending. So **the top is not signed
+off at the current sources**. Every own check passed on top-r29, the strict antenna
+reading of its merged GDS and the kit's main and extra decks along every block edge
+among them, where top-r27 broke the filler rules (runs/layout_faults.rst). The picture
+above is top-r29's merged, filled GDS. Releases 1.0 and 1.0.1 below were signed off on
+the earlier RTL.
 
 Release 1.0 is `make signoff` on an empty build folder at commit 5152a22 (runs
 lane_pair-r19 and top-r21), followed by the release bars on each level in the same
@@ -58,12 +60,12 @@ reads (runs/reset_reach.rst).
 ## Targets
 
 Figures come from lane_pair-r24 (its flow at commit 9a95d97, fill at 83a316f, sign-off
-with --record at e0c2fc2) and top-r28 (built on lane_pair-r24's views, ECO at f271ed0,
-sign-off with --record at 28a0b1d): the sign-off command's, recorded in
-runs/signoff.csv, and the project's own checks on the same databases. There reset
+with --record at e0c2fc2) and top-r29 (top-r28's route on lane_pair-r24's views, ECO
+at b2b2b8a, sign-off with --record on those sources): the sign-off command's, recorded
+in runs/signoff.csv, and the project's own checks on the same databases. There reset
 reach, the four-state simulation, scan shift through all 25 chains, MBIST with SDF
-delays, the physical checks and the block-edge decks passed, and flat timing failed on
-setup at the slow corner. The Size rows are still those of release 1.0.1. Runs are recorded in
+delays, flat timing, the physical checks, the strict antenna reading and the
+block-edge decks passed. The Size rows are still those of release 1.0.1. Runs are recorded in
 [runs/](runs/README.rst), the release attempts in runs/release.rst.
 
 | Target | Specification | Measured | Run | State |
@@ -72,21 +74,21 @@ setup at the slow corner. The Size rows are still those of release 1.0.1. Runs a
 | Pulse latency | at most 8 lane cycles | 8 on every lane | bench test=pulse | met |
 | Setup, slow corner, partition | 7.272 ns, 3% uncertainty, 5% derate, extracted | +0.151 ns, every mode | lane_pair-r24 sign-off | met |
 | Hold, fast corner, partition | 50 ps uncertainty | +0.052 ns | lane_pair-r24 sign-off | met |
-| Setup, slow corner, top | as above | -0.119 ns (func, mbist), u_regs.replay_timeout[0] (axil_clk) to u_tracker.count_timer, 2 endpoints; top-r27 +0.049 ns | top-r28 sign-off | not met (signoff/pending) |
-| Hold, top | as above | +0.083 ns at the fast corner, +0.121 ns at the typical corner, +0.128 ns at the slow corner | top-r28 sign-off | met |
-| Slew, capacitance, fanout | the cells' limits | met at both levels (sign-off's electrical check, 28 of 28 items at the top) | lane_pair-r24, top-r28 sign-off | met |
-| Flat timing across the hierarchy | every mode, slow and fast | setup -0.112 ns (func, mbist) at the slow corner on sign-off's failing path; hold +0.132 ns at the slow corner and +0.044 ns at the fast corner | `make flat-timing` on top-r28 with lane_pair-r24 | setup not met (signoff/pending), hold met |
-| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 49 ps, skew 0.154 ns; top 112 ps, skew 0.359 ns (worst clock) | lane_pair-r24, top-r28 sign-off | met |
-| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r28 sign-off | met |
+| Setup, slow corner, top | as above | +0.147 ns (func, mbist); top-r28 -0.119 ns | top-r29 sign-off | met |
+| Hold, top | as above | +0.086 ns at the fast corner, +0.121 ns at the typical corner, +0.125 ns at the slow corner | top-r29 sign-off | met |
+| Slew, capacitance, fanout | the cells' limits | met at both levels (sign-off's electrical check, 28 of 28 items at the top) | lane_pair-r24, top-r29 sign-off | met |
+| Flat timing across the hierarchy | every mode, slow and fast | setup +0.147 ns at the slow corner; hold +0.130 ns at the slow corner and +0.044 ns at the fast corner | `make flat-timing` on top-r29 with lane_pair-r24 | met |
+| Clock pin slew, port skew | 150 ps at typical, port registers within 0.5 ns | partition 49 ps, skew 0.154 ns; top 114 ps, skew 0.351 ns (worst clock) | lane_pair-r24, top-r29 sign-off | met |
+| Outline | 2:1 rectangle, at most 7,000,000 um2 | 3,674.16 x 1,837.08 um, 6,749,726 um2 | top-r29 sign-off | met |
 | Partition utilization | 52% | 53% after placement (the flow's report), 57.9% after routing with the tree, repair and decap | lane_pair-r21, `make lane_pair-physical` | met |
-| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r28 | met |
+| Channels between partitions | at most 40 um | 39.84 um, plain; the two under the descriptor macros hold no cells | `make top-physical` on top-r29 | met |
 | Static IR drop, partition share | 0.5% | 0.030% (worst supply), workload power 33.7 mW | lane_pair-r24 sign-off | met |
-| Static IR drop, top share | 1.1% | 0.44% (worst supply) at the workload's power (170.1 mW with the four partitions, of which 14.2 mW is the top's clock), six taps a rail on TopMetal2 | top-r28 sign-off | met |
-| Antenna | no violation | 0 at both levels by sign-off's antenna check; the strict reading of the kit's deck (a driver or diode counts from the metal that joins it, macros included) finds 0 markers on the partition's filled GDS and was not run on the top | lane_pair-r24, top-r28 sign-off; `make lane_pair-antenna-strict` on lane_pair-r24 | met; strict reading at the partition only (see Open) |
-| Decap | at least 5% of cell area | 6.00% in the partition, 6.01% at the top | `make *-physical` on lane_pair-r24 and top-r28 | met |
-| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 123.9 um at the top | `make *-physical` on lane_pair-r24 and top-r28 | met |
-| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS; the kit's main and extra decks pass on 24 bands along the top's partition and macro edges | lane_pair-r24, top-r28 sign-off, `make top-edge-drc` on top-r28 | met |
-| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density) and LVS against the partition views clean, extra rules on the block-edge bands only | lane_pair-r24, top-r28 sign-off | met; the top's extra rules not run over the whole die |
+| Static IR drop, top share | 1.1% | 0.44% (worst supply) at the workload's power (170.1 mW with the four partitions, of which 14.2 mW is the top's clock), six taps a rail on TopMetal2 | top-r29 sign-off | met |
+| Antenna | no violation | 0 at both levels by sign-off's antenna check; the strict reading of the kit's deck (a driver or diode counts from the metal that joins it, macros included) finds 0 markers on the partition's filled GDS and on the merged, filled top GDS | lane_pair-r24, top-r29 sign-off; `make lane_pair-antenna-strict` on lane_pair-r24, `make top-antenna-strict` on top-r29 | met |
+| Decap | at least 5% of cell area | 6.00% in the partition, 6.00% at the top | `make *-physical` on lane_pair-r24 and top-r29 | met |
+| Spare cells | a group within 150 um of every instance | at most 119.6 um in the partition, 123.9 um at the top | `make *-physical` on lane_pair-r24 and top-r29 | met |
+| Fill | density rules at both levels | the kit's density rules pass on the partition's filled GDS and on the merged, filled top GDS; the kit's main and extra decks pass on 24 bands along the top's partition and macro edges | lane_pair-r24, top-r29 sign-off, `make top-edge-drc` on top-r29 | met |
+| DRC and LVS | clean, no waiver | partition: DRC (main and extra rules, density) and LVS clean; top: DRC (main deck with density) and LVS against the partition views clean, extra rules on the block-edge bands only | lane_pair-r24, top-r29 sign-off | met; the top's extra rules not run over the whole die |
 | Size | about 78,000 placed cells, 18 SRAMs (an estimate) | 47,978 placed logic cells (37,136 synthesized) and 18 SRAMs, below the estimate (see Size) | lane_pair-r21, top-r25 | reported |
 
 Every standard cell without fillers, as placed after routing, for the integrator's
@@ -222,7 +224,7 @@ Closed:
   top's flow fill now stays 3 um clear of every partition copy (after the flow's fill
   step and after the ECO's), the partition's own fill leaves those bands empty, and
   fill_gds.py stops on filler at a block. `make top-edge-drc`, the kit's main and extra
-  decks on bands along every block edge, passes on top-r28 with no marker, and on a
+  decks on bands along every block edge, passes on top-r28 and top-r29 with no marker, and on a
   stand-in built with the released scripts it finds the released faults
   (runs/layout_faults.rst).
 - SRAM input antennas. A diode is placed beside every input pin of a hardened block,
@@ -230,7 +232,13 @@ Closed:
   strict reading of the kit's antenna deck, in which a driver or diode protects a gate
   only from the metal that joins it, passes on the partition's filled GDS with no marker
   (lane_pair-r24, `make lane_pair-antenna-strict`), where it had found three SRAM address
-  nets at ratios of 221 to 238.
+  nets at ratios of 221 to 238, and on the merged top GDS (top-r29, `make
+  top-antenna-strict`, 1,186 s on four threads). `make signoff` runs both.
+- Top setup from the divided AXI clock. Each round of the top's ECO lists, in a session
+  with the slow corner alone, the drivers slower than 0.6 ns on paths inside the setup
+  margin that start or end on a clock other than lane_clk, and buffers them. Top-r29
+  passes setup at +0.147 ns, where top-r28 failed by 0.119 ns on a NOR4 that drove
+  149 fF from u_regs.replay_timeout[0] (runs/top_axil_setup.rst).
 - The EVENTS replay and timer bits are read back after each write-1-to-clear, so a
   register block whose replay_seen or timer_seen never follows its counter fails the
   axil or timeout run (`make bench-mutants` in CI). Both had passed every run before.
@@ -338,14 +346,11 @@ Closed:
 
 Open:
 
-- The top is not signed off. Top-r28 fails setup by 0.119 ns (func and mbist, slow
-  corner) from u_regs.replay_timeout[0] on the divided AXI clock to
-  u_tracker.count_timer, where a NOR4 drives 149 fF at a 1.97 ns slew. The top's ECO
-  does not judge paths from the AXI clock (see below), so it left that gate
-  alone. Flat timing reads the same path at -0.112 ns. Both misses stand in
-  signoff/pending. Its route stage took 4 h 10 min, most of it
-  in single-worker guides tiles iterations at the west descriptor macro's pin edge, where
-  518 of the top's 1,962 edge diodes now sit on the descriptor macros' nets.
+- The top is not signed off. Top-r29 gives SIGNOFF OPEN with every check but goals
+  passing, and goals stays open on video acceptance of short lines (next item). Top-r29
+  was rebuilt from top-r28's routed database. That route stage took 4 h 10 min, most of
+  it in single-worker guides tiles iterations at the west descriptor macro's pin edge,
+  where 518 of the top's 1,962 edge diodes now sit on the descriptor macros' nets.
 - Video acceptance misses the requirement on lines under 60 beats: 93.93% at 59 beats,
   83.57% at 20 and 12.72% on 1-beat lines, where the tracker's one acknowledgment every
   seven cycles binds as well. Every packet adds three words to its line, and a packet
@@ -366,20 +371,17 @@ Open:
   takes a different course (runs/release.rst). Since the tree stage repeats, the route
   stage repeats too: 2 h 8 min in both builds of the release 1.0.1 run, whose whole
   `make signoff` took 3 h 54 min with two builds side by side.
-- The strict antenna reading runs on the partition in `make signoff` (537 s on four
-  threads) but not on the merged top, whose GDS is five times larger; `make
-  top-antenna-strict` was not run. One SRAM input net of the partition carries no diode
+- One SRAM input net of the partition carries no diode
   (u_lane_b.u_resend_buf.u_sram_1.u_macro/A_BIST_DIN[2]), because the ECO put a buffer
   ahead of the pin after the diodes were placed. The strict reading passes it.
 - `make top-edge-drc` reads only bands of 20 um along the block edges. The kit's extra
   rules are not run over the whole top, which the top's sign-off leaves out on its
   6.7 mm2 die, and a marker within 1.5 um of a band's cut line or inside one of the
   kit's SRAMs is not counted.
-- The top's ECO cannot judge setup towards the divided AXI clocks, since with its
-  three corners loaded it reads them 1.3 ns worse than they are (runs/eco.rst). Only
-  sign-off judges those paths.
-- The top's setup margin is thin even where it is met: +0.049 ns on top-r27, from
-  u_tracker.oldest_seq[5] to u_regs.timer_taken, before top-r28's miss. The worst path of top-r25 (+0.064 ns) runs from a gated register, whose
+- The top's ECO sizes cells towards the divided AXI clocks while its three corners
+  read those paths 1.3 ns worse than they are (runs/eco.rst). Only its slow-driver
+  buffering there is judged with the slow corner alone.
+- The top's setup margin is thin: +0.147 ns on top-r29, +0.049 ns on top-r27. The worst path of top-r25 (+0.064 ns) runs from a gated register, whose
   clock comes through the clock gate's delay chain, to a register on the register tree
   that is clocked 0.9 ns earlier, and it also passes two delay cells of the tree stage's
   hold repair.
