@@ -11,7 +11,7 @@ two-lane partition `hstx_lane_pair` hold the lanes and sixteen resend-buffer mac
 
 ![Merged and filled top layout](runs/hstx_top_merged.png)
 
-The current sources are commit b43ed1f and the records after it. The RTL is that of
+The current sources are commit b2b2b8a and the records after it. The RTL is that of
 commit 3dbf8bc, which mends three RTL faults of release 1.0.1: a second REPLAY_OLDEST
 write lost while the first waited for queue room, the replay timer counting while
 REPLAY_TIMEOUT is 0, and reset assertions that reached registers of the other clock
@@ -356,10 +356,14 @@ Open:
   seven cycles binds as well. Every packet adds three words to its line, and a packet
   never holds more than one line (signoff/pending, specification section Packet
   overhead and throughput).
-- make release, make handoff, make manifest and make gatesim-seeds were not run at
-  commit 3dbf8bc or later, and no second clean build was made. The top-r28 build was
-  made stage by stage (the partition, then the top's flow, fill, sign-off and own checks)
-  rather than by one `make signoff`.
+- No whole `make signoff` has run at the current sources, and no second clean build
+  was made. Lane_pair-r24, top-r28 and top-r29 were built stage by stage (the
+  partition, the top's flow, then top-r29's ECO, fill, sign-off and own checks on
+  top-r28's routed database). On that build `make release` gave SIGNOFF PASS at the
+  partition (29 checks) and SIGNOFF FAIL at the top on goals alone (30 checks pass),
+  `make handoff` wrote and read back the views of both levels, `make manifest` wrote
+  46 digests, which no second build has been compared with, and `make gatesim-seeds`
+  passed 240 of 240 runs at each level.
 - scripts/reset_reach.py follows clocks, not resets. Registers of one clock on
   different resets (write_ready into the command toggles, the lane ready outputs into
   the centre units) are not listed, and the power-on reset still closes the clock gate
@@ -416,14 +420,14 @@ script on their cases, the reset reach check with its bad case, the partition's 
 placement with its placed-design gate and floorplan check, the partition's views, early
 sign-off of both levels, the top's flow through placement with its floorplan check, the
 four-state and scan shift simulations of the placed netlists, and the release manifest's
-cases. It passed in 612 s on a clean clone of commit ad64bc5, with an empty HOME.
+cases. It passed in 746 s on a clean clone of commit 7674feb, with an empty HOME.
 
 `make signoff` builds both levels from a clean checkout to GDS, ECOs included (the top on
 the views of the partition after its ECO), runs the sign-off command on each level in
 full with the flags in SIGNOFF_FLAGS (`--record` for a run that writes runs/signoff.csv),
 and then the project's own checks on the final netlists and databases, with the
-partition's strict antenna reading beside the top's flow and the kit's decks on the top's
-block edges after its sign-off. `make release`
+partition's strict antenna reading beside the top's flow, and the top's strict antenna
+reading and the kit's decks on its block edges after its sign-off. `make release`
 then applies the release bars on the same build. In the release 1.0.1 run (commit
 b3aff3c, with a second build beside it) the partition took 16 minutes to its routed
 database and 17 minutes for its ECO, views and fill, and its sign-off 26 minutes beside
