@@ -1003,9 +1003,9 @@ in bytes between the two builds; its route guides (route.guide), the routed data
 5_2_route.odb and every later database were byte-identical, so the difference does not
 reach the layout. Its cause was not traced.
 
-The picture runs/hstx_top_merged.png was drawn by ``make layout-image`` from the second
+The release's picture of the top was drawn by ``make layout-image`` from the second
 build folder's merged, filled GDS, whose digest the manifest shows equal to the release
-build's.
+build's. runs/hstx_top_merged.png now shows top-r29.
 
 What this attempt is and is not:
 

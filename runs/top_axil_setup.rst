@@ -69,5 +69,14 @@ flat hold, slow / fast          +0.132 / +0.044 ns   +0.130 / +0.044 ns
 strict antenna, top GDS         not run              0 markers
 ==============================  ===================  ===================
 
-Not run on top-r29: the release bars (``make release``), the hand-off views and the
-release manifest, and a whole ``make signoff`` from an empty build folder.
+On the same build, ``make release`` gave SIGNOFF PASS at the partition (lane_pair-r24,
+29 checks) and SIGNOFF FAIL at the top on goals alone, which the release bars do not
+leave open::
+
+    SIGNOFF FAIL hstx_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hstx_lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+``make handoff`` wrote and read back both levels' views, ``make manifest`` wrote 46
+digests, and ``make gatesim-seeds`` passed 240 of 240 runs at each level (seeds 4 to
+23). No second build was made to compare the manifest with, and no whole ``make
+signoff`` from an empty build folder has run at these sources.
